@@ -1,0 +1,204 @@
+# ============================================================================
+# Makefile: vertex grouper flow, tests and sign-off
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN      := vertex_grouper
+BUILD       ?= build/$(DESIGN)
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_THREADS ?= 8
+CPU_SET     ?=
+LABEL_DEPTH ?= 256
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF     := signoff/$(DESIGN).toml
+
+include flow/platform.mk
+
+# Run commands on the pinned thread count, and on CPU_SET when given
+export OMP_NUM_THREADS := $(NUM_THREADS)
+PIN      := $(if $(CPU_SET),taskset -c $(CPU_SET))
+OPENROAD := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+PYROAD   := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -python
+STAMP    := flow/scripts/stamp.sh
+
+# Settings shared by the stage scripts
+export DESIGN FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACROS
+export SS_LIBS FF_LIBS MACRO_LIBS SITE DONT_USE_CELLS TAP_CELL SCAN_CELL
+export RC_TCL TRACKS_TCL LABEL_DEPTH
+export FUNC_SDC  := flow/constraints/func.sdc
+export SHIFT_SDC := flow/constraints/shift.sdc
+export FLOW_SCRIPTS := flow/scripts
+
+# Floorplan targets, held by check_floorplan.py as well
+export CORE_UTILIZATION := 52
+export CORE_ASPECT      := 4
+export LABEL_MODULE     := label_file
+export LABEL_SHARE_MAX  := 25
+export MIN_SIGNAL_LAYER := M2
+export MAX_SIGNAL_LAYER := M7
+export POWER_LAYERS     := M8 M9
+
+# Placement settings
+export PLACE_DENSITY    := 0.68
+export SETUP_MARGIN_PS  := 0
+
+.PHONY: all synth floorplan global_place place congestion cts route final signoff \
+        ci ci-model ci-signoff ci-flow ci-early check-floorplan clean-flow FORCE
+all: place
+
+# ============================================================================
+# Stage outputs
+# ============================================================================
+
+SYNTH_V          := $(BUILD)/synth/synth.v
+FLOORPLAN_ODB    := $(BUILD)/floorplan/floorplan.odb
+GLOBAL_PLACE_ODB := $(BUILD)/place/global_place.odb
+PLACE_ODB        := $(BUILD)/place/place.odb
+CTS_ODB          := $(BUILD)/cts/cts.odb
+ROUTE_ODB        := $(BUILD)/route/route.odb
+FINAL_ODB        := $(BUILD)/final/final.odb
+
+synth:        $(SYNTH_V)
+floorplan:    $(FLOORPLAN_ODB)
+global_place: $(GLOBAL_PLACE_ODB)
+place:        $(PLACE_ODB)
+cts:          $(CTS_ODB)
+route:        $(ROUTE_ODB)
+final:        $(FINAL_ODB)
+
+# A stage is redone when the content of its inputs or its settings change.
+# Each stamp holds one hash of both and is rewritten only when that differs,
+# after make has brought the stage before it up to date.
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The functional core period of the constraints, for the delay mapping
+CLOCK_PERIOD_PS := 1111
+SYNTH_INPUTS := $(RTL_FILES) flow/scripts/synth.tcl
+SYNTH_VARS   := $(RTL_FILES) $(LABEL_DEPTH) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS)
+
+$(BUILD)/synth/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(SYNTH_INPUTS) -- $(SYNTH_VARS)
+
+$(SYNTH_V): $(BUILD)/synth/inputs.sha
+	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_FLOP_LIB=$(SYNTH_FLOP_LIB) \
+	ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) \
+	ABC_LOAD_FF=$(ABC_LOAD_FF) TIEHI_CELL="$(TIEHI_CELL)" TIELO_CELL="$(TIELO_CELL)" \
+	BUFFER_CELL="$(BUFFER_CELL)" \
+	$(PIN) yosys -q -l $(@D)/synth.log -c flow/scripts/synth.tcl
+
+# ============================================================================
+# Floorplan: netlist, scan swap, outline, macros, pins, taps and grid
+# ============================================================================
+
+FLOORPLAN_INPUTS := $(SYNTH_V) $(FUNC_SDC) flow/scripts/load.tcl flow/scripts/netlist.tcl \
+                    flow/scripts/hierarchy.py flow/scripts/scan_swap.py flow/scripts/floorplan.py flow/scripts/floorplan.tcl \
+                    flow/scripts/pdn.tcl flow/scripts/checks.tcl
+FLOORPLAN_VARS   := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SS_LIBS) $(MACRO_LIBS) \
+                    $(CORE_UTILIZATION) $(CORE_ASPECT) $(LABEL_MODULE) $(LABEL_SHARE_MAX) $(SCAN_CELL)
+
+$(BUILD)/floorplan/inputs.sha: $(SYNTH_V) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS) -- $(FLOORPLAN_VARS)
+
+$(FLOORPLAN_ODB): $(BUILD)/floorplan/inputs.sha
+	STAGE_DIR=$(@D) SYNTH_V=$(SYNTH_V) $(OPENROAD) -log $(@D)/netlist.log flow/scripts/netlist.tcl
+	$(PYROAD) flow/scripts/scan_swap.py $(@D)/netlist.odb $(@D)/scan.odb $(SYNTH_V) 2>&1 | tee $(@D)/scan_swap.log
+	$(PYROAD) flow/scripts/floorplan.py $(@D)/scan.odb $(@D)/outline.odb $(SYNTH_V) 2>&1 | tee $(@D)/floorplan_py.log
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/floorplan.log flow/scripts/floorplan.tcl
+
+# ============================================================================
+# Placement: global (timing driven), then repair and detailed placement at SS
+# ============================================================================
+
+GLOBAL_PLACE_INPUTS := $(FLOORPLAN_ODB) $(FUNC_SDC) flow/scripts/load.tcl \
+                       flow/scripts/global_place.tcl flow/scripts/checks.tcl
+GLOBAL_PLACE_VARS   := $(SS_LIBS) $(MACRO_LIBS) $(PLACE_DENSITY) $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER)
+
+$(BUILD)/place/global_inputs.sha: $(FLOORPLAN_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(GLOBAL_PLACE_INPUTS) -- $(GLOBAL_PLACE_VARS)
+
+$(GLOBAL_PLACE_ODB): $(BUILD)/place/global_inputs.sha
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/global_place.log flow/scripts/global_place.tcl
+
+PLACE_INPUTS := $(GLOBAL_PLACE_ODB) $(FUNC_SDC) flow/scripts/load.tcl \
+                flow/scripts/place.tcl flow/scripts/checks.tcl
+PLACE_VARS   := $(SS_LIBS) $(MACRO_LIBS) $(SETUP_MARGIN_PS) $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER)
+
+$(BUILD)/place/inputs.sha: $(GLOBAL_PLACE_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(PLACE_INPUTS) -- $(PLACE_VARS)
+
+$(PLACE_ODB): $(BUILD)/place/inputs.sha
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/place.log flow/scripts/place.tcl
+
+# Congestion picture of the placement, from global routing
+CONGESTION_PNG := $(BUILD)/place/congestion.png
+congestion: $(CONGESTION_PNG)
+
+$(CONGESTION_PNG): $(PLACE_ODB) flow/scripts/congestion.tcl
+	STAGE_DIR=$(@D) QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit -gui \
+	  -threads $(NUM_THREADS) -log $(@D)/congestion.log flow/scripts/congestion.tcl
+
+# ============================================================================
+# Later stages: each runs its own script on the database before it
+# ============================================================================
+
+$(BUILD)/cts/inputs.sha: $(PLACE_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(PLACE_ODB) $(FUNC_SDC) flow/scripts/load.tcl flow/scripts/cts.tcl -- $(SS_LIBS) $(FF_LIBS)
+
+$(CTS_ODB): $(BUILD)/cts/inputs.sha
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log flow/scripts/cts.tcl
+
+$(BUILD)/route/inputs.sha: $(CTS_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) flow/scripts/load.tcl flow/scripts/route.tcl -- $(SS_LIBS) $(FF_LIBS)
+
+$(ROUTE_ODB): $(BUILD)/route/inputs.sha
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
+
+$(BUILD)/final/inputs.sha: $(ROUTE_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/load.tcl flow/scripts/final.tcl -- $(SS_LIBS) $(FF_LIBS)
+
+$(FINAL_ODB): $(BUILD)/final/inputs.sha
+	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
+
+signoff: $(FINAL_ODB)
+	signoff run $(SIGNOFF) -j $(NUM_THREADS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Every part runs even when an earlier one fails, and any failure fails ci
+ci:
+	$(MAKE) -k ci-model ci-signoff ci-flow ci-early check-floorplan
+
+ci-model:
+	python3 -m pytest -q model/tests
+
+ci-signoff:
+	signoff run $(SIGNOFF) -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff-ci
+
+ci-flow: $(GLOBAL_PLACE_ODB)
+
+ci-early: $(GLOBAL_PLACE_ODB)
+	signoff run $(SIGNOFF) -j $(NUM_THREADS) --early $(GLOBAL_PLACE_ODB)
+
+CHECK_ODB ?= $(GLOBAL_PLACE_ODB)
+check-floorplan: $(CHECK_ODB)
+	$(PYROAD) flow/scripts/check_floorplan.py $(CHECK_ODB)
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,84 @@
+# ============================================================================
+# route.tcl: global routing, antenna check and detailed routing
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/backend.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+
+read_db [file join $::env(STAGE_DIR) .. cts cts.odb]
+set_cell_rules
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_layer_resistance
+
+set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_SIGNAL_LAYER)
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# The platform's derating of the routing layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# The report lists overflowing gcells only, so an old one must not remain
+set congestion [file join $::env(STAGE_DIR) congestion.rpt]
+file delete -force $congestion
+global_route -allow_congestion -congestion_report_file $congestion -verbose
+
+# Detailed routing does not clear a congested global route in useful time,
+# so the stage stops on any overflow and leaves the report to be read
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  set overflow [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "route: $overflow overflowing gcell edges after global routing"
+if {$overflow > 0} {
+  write_db [file join $::env(STAGE_DIR) global_route.odb]
+  error "route: global routing overflows on $overflow gcell edges, see $congestion"
+}
+
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The kit's technology file has no antenna rules, so the check finds nothing
+# to repair there; it runs so that a kit update with rules is not missed
+check_antennas -report_file [file join $::env(STAGE_DIR) antenna_global.rpt]
+set antennas [ant::antenna_violation_count]
+if {$antennas > 0} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+  check_antennas
+}
+puts "route: $antennas antenna violations after global routing"
+
+write_guides [file join $::env(STAGE_DIR) route.guide]
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+set drc_report [file join $::env(STAGE_DIR) drc.rpt]
+detailed_route \
+  -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) \
+  -top_routing_layer    $::env(MAX_SIGNAL_LAYER) \
+  -output_drc           $drc_report \
+  -droute_end_iter      64 \
+  -verbose              1
+
+set violations [drt::detailed_route_num_drvs]
+puts "route: $violations routing violations after detailed routing"
+
+check_antennas -report_file [file join $::env(STAGE_DIR) antenna.rpt]
+puts "route: [ant::antenna_violation_count] antenna violations after detailed routing"
+
+global_connect
+check_supplies
+
+write_db [file join $::env(STAGE_DIR) route.odb]
