@@ -11,7 +11,7 @@ BUILD       ?= build/$(DESIGN)
 FLOW_HOME   ?= /opt/orfs/flow
 NUM_THREADS ?= 8
 CPU_SET     ?=
-LABEL_DEPTH ?= 256
+LABEL_DEPTH ?= 192
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF     := signoff/$(DESIGN).toml
 
