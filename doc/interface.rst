@@ -442,7 +442,7 @@ The request crosses into the core, where the registers are held, and the respons
      - 1
      - read data
      - the user drops the request
-   * - at most tr+2
+   * - by the second edge after ``cfg_req`` is first sampled at 0
      - 0
      - not read
      - 0
@@ -577,7 +577,7 @@ The minimum length of each reset is given in the following table. Each reset mus
 6.3 Reset During a Beat or a Result Word
 ----------------------------------------
 
-When ``rst_n`` is asserted, ``track_ready`` falls one cycle before the rest of the core enters reset. A beat transferred on or before the edge where ``track_ready`` falls is taken by logic that is not yet in reset, and it is then discarded with its event. No beat is transferred while ``track_ready`` is 0. After the reset ``track_ready`` rises no earlier than 48 ``clk`` cycles after ``rst_n`` has risen, and a beat offered earlier waits. A beat that continues an event cut by the reset arrives with no event open, and it is dropped as a framing error F2. The sorter should start a new event.
+The core reset acts 48 ``clk`` cycles after the synchronised ``rst_n`` falls, about 54 ns after the pin, and ends 48 cycles after the synchronised ``rst_n`` rises. With a short pulse the core therefore enters reset after the pin has already been released. ``track_ready`` falls one cycle before the rest of the core enters reset. A beat transferred on or before the edge where ``track_ready`` falls is taken by logic that is not yet in reset, and it is discarded with its event, even if it was offered after ``rst_n`` rose. No beat is transferred while ``track_ready`` is 0. A beat that continues an event cut by the reset arrives with no event open, and it is dropped as a framing error F2. The sorter should start a new event once ``track_ready`` has fallen and risen again after the reset.
 
 ``result_valid`` falls in the same way. A word transferred on or before that edge counts as sent. The first word after the reset is the header of event 0. An event cut off by the reset is recognised by the header that follows its last word.
 
@@ -614,7 +614,7 @@ When ``rst_n`` is asserted, a write acknowledged before the register domain sees
 6.5 First Access After a Reset
 ------------------------------
 
-A register access may start in the first ``cfg_clk`` cycle after either reset is released. It is held pending until the block can serve it. ``cfg_ack`` may then come later than usual, and the access is not lost. After ``cfg_rst_n`` the port serves it once the core's response level is low. After ``rst_n`` it is served once the core has left reset. A beat offered in the first cycle after ``rst_n`` is released waits for ``track_ready``, as in section 6.3.
+A register access may start in the first ``cfg_clk`` cycle after either reset is released. It is held pending until the block can serve it. ``cfg_ack`` may then come later than usual, and the access is not lost. After ``cfg_rst_n`` the port serves it once the core's response level is low. After ``rst_n`` it is served once the core has left reset. A beat offered in the first cycle after ``rst_n`` is released may still be taken by the core before its reset acts, and is then discarded, as in section 6.3.
 
 7 Requests That Meet
 ====================
