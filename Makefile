@@ -153,29 +153,61 @@ $(CONGESTION_PNG): $(PLACE_ODB) flow/scripts/congestion.tcl
 # Later stages: each runs its own script on the database before it
 # ============================================================================
 
+SCAN_CHAINS := $(BUILD)/cts/scan_chains.tsv
+BACKEND_TCL := flow/scripts/load.tcl flow/scripts/backend.tcl flow/scripts/checks.tcl
+BACKEND_VARS := $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SETUP_MARGIN_PS) \
+                $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER)
+
+# Scan chains are stitched on the placed design, then the trees are built
+CTS_INPUTS := $(PLACE_ODB) $(SYNTH_V) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/hierarchy.py \
+              flow/scripts/scan_stitch.py flow/scripts/cts.tcl
+
 $(BUILD)/cts/inputs.sha: $(PLACE_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(PLACE_ODB) $(FUNC_SDC) flow/scripts/load.tcl flow/scripts/cts.tcl -- $(SS_LIBS) $(FF_LIBS)
+	@$(STAMP) $@ $(CTS_INPUTS) -- $(BACKEND_VARS) $(SCAN_CELL)
 
 $(CTS_ODB): $(BUILD)/cts/inputs.sha
+	$(PYROAD) flow/scripts/scan_stitch.py $(PLACE_ODB) $(@D)/scan.odb $(SYNTH_V) $(SCAN_CHAINS) \
+	  2>&1 | tee $(@D)/scan_stitch.log
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log flow/scripts/cts.tcl
 
 $(BUILD)/route/inputs.sha: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) flow/scripts/load.tcl flow/scripts/route.tcl -- $(SS_LIBS) $(FF_LIBS)
+	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/route.tcl -- $(BACKEND_VARS)
 
 $(ROUTE_ODB): $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
 
 $(BUILD)/final/inputs.sha: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(SHIFT_SDC) flow/scripts/load.tcl flow/scripts/final.tcl -- $(SS_LIBS) $(FF_LIBS)
+	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/final.tcl flow/scripts/stream.py \
+	  -- $(BACKEND_VARS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
+# final.tcl writes final.odb, .def, .v, .spef and streams final.gds
 $(FINAL_ODB): $(BUILD)/final/inputs.sha
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
 
+# ============================================================================
+# Own checks on the final layout
+# ============================================================================
+
+CLOCK_REPORT := runs/clock_tree.txt
+.PHONY: clock-report scan-sim
+
+# One session for each mode and corner
+clock-report: $(FINAL_ODB)
+	rm -f $(CLOCK_REPORT)
+	for mode in func shift; do for corner in ss ff; do \
+	  CORNER=$$corner MODE=$$mode CLOCK_REPORT=$(CLOCK_REPORT) FINAL_ODB=$(FINAL_ODB) \
+	  FINAL_SPEF=$(BUILD)/final/final.spef $(OPENROAD) flow/scripts/clock_report.tcl || exit 1; \
+	done; done
+
+scan-sim: $(FINAL_ODB)
+	$(PIN) python3 tb/scan/scan_shift.py $(BUILD)/final/final.v $(SCAN_CHAINS) $(BUILD)/scan_sim
+
 signoff: $(FINAL_ODB)
-	signoff run $(SIGNOFF) -j $(NUM_THREADS)
+	status=0; $(MAKE) -k clock-report scan-sim || status=1; \
+	signoff run $(SIGNOFF) -j $(NUM_THREADS) || status=1; exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -98,54 +98,90 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
 }
 set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-# Each memory gets a buffer of its own, fed from the tree net whose arrival
-# plus the buffer and the wire to the memory comes nearest the registers'.
-# The buffer and wire are taken as 30 ps and 0.3 ps a micron.
-set dbu [$block getDbUnitsPerMicron]
+# Each memory is fed, through a buffer beside its pins, from an ungated tree
+# net within 20 um of the nearest one: the latest whose arrival, with 30 ps
+# for the buffer and 1 ps a micron of wire, still lies before the registers'.
+# Delay buffers then go in ahead of that buffer until the memory is clocked
+# with the registers. Every tap is chosen before the netlist changes, so that
+# the arrivals stay valid.
+set dbu  [$block getDbUnitsPerMicron]
+set taps {}
 dict for {inst pins} $memory_pins {
   set pin_box [[lindex $pins 0] getBBox]
-  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  set best {}
+  set candidates {}
   foreach net $tree_nets {
-    set source {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set source [$iterm getInst]
+        set source  [$iterm getInst]
+        lassign [$source getLocation] x y
+        set gap     [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        set arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
+        lappend candidates [list $gap [expr {$arrival + 30.0 + $gap}] $net]
       }
     }
-    if {$source eq {}} {
-      continue
-    }
-    lassign [$source getLocation] x y
-    set gap     [expr {abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y)}]
-    set arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
-    set miss    [expr {abs($arrival + 30.0 + 0.3 * $gap - $target)}]
-    if {$best eq {} || $miss < [lindex $best 0]} {
-      set best [list $miss $net $gap]
-    }
   }
-  lassign $best miss tap gap
-
-  set load_pins {}
-  foreach iterm $pins {
-    $iterm connect $tap
-    lappend load_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  set nearest [lindex [lsort -real -index 0 $candidates] 0 0]
+  set near    [lmap candidate $candidates {
+    expr {[lindex $candidate 0] <= $nearest + 20.0 ? $candidate : [continue]}
+  }]
+  set early   [lmap candidate $near {
+    expr {[lindex $candidate 1] <= $target ? $candidate : [continue]}
+  }]
+  if {[llength $early]} {
+    set best [lindex [lsort -real -index 1 $early] end]
+  } else {
+    set best [lindex [lsort -real -index 1 $near] 0]
   }
+  dict set taps $inst [concat $best $pin_x $pin_y]
+}
 
-  # The buffer stands in the pin channel, outside the memory's pin edge
+set memory_driver [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_buffer  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {inst tap} $taps {
+  lassign $tap gap predicted net pin_x pin_y
+  set name  [string map {/ _} [$inst getName]]
+  set pins  [dict get $memory_pins $inst]
+  set probe [get_pins "[$inst getName]/[[[lindex $pins 0] getMTerm] getName]"]
+
+  # Buffers stand in the pin channel, outside the memory's pin edge
   set memory_box [$inst getBBox]
-  set side [expr {$pin_x * $dbu < ([$memory_box xMin] + [$memory_box xMax]) / 2 ? -1.5 : 1.5}]
-  set name [string map {/ _} [$inst getName]]
-  insert_buffer \
-    -buffer_cell BUFx12_ASAP7_75t_L \
-    -net         [get_nets [$tap getName]] \
-    -load_pins   [get_pins $load_pins] \
-    -location    [list [expr {$pin_x + $side}] $pin_y] \
-    -buffer_name clkbuf_memory_$name \
-    -net_name    clknet_memory_$name
-  puts [format "cts: %s fed from %s, %.1f um away" [$inst getName] [$tap getName] $gap]
+  set side [expr {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2 ? -1 : 1}]
+
+  set head [odb::dbInst_create $block $memory_driver clkbuf_memory_$name]
+  set memory_net [odb::dbNet_create $block clknet_memory_$name]
+  $memory_net setSigType CLOCK
+  [$head findITerm A] connect $net
+  [$head findITerm Y] connect $memory_net
+  foreach iterm $pins {
+    $iterm connect $memory_net
+  }
+  $head setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+  $head setPlacementStatus PLACED
+
+  set stages 0
+  while 1 {
+    estimate_parasitics -placement
+    set memory_arrival [get_property $probe arrival_max_rise]
+    if {$memory_arrival >= $target - 10.0 || $stages == 8} {
+      break
+    }
+    incr stages
+    set delay [odb::dbInst_create $block $delay_buffer clkbuf_memory_${name}_delay_$stages]
+    set delay_net [odb::dbNet_create $block clknet_memory_${name}_delay_$stages]
+    $delay_net setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $delay_net
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation [expr {$pin_x + $side * (2 + 2 * $stages) * $dbu}] $pin_y
+    $delay setPlacementStatus PLACED
+    set head $delay
+  }
+  puts [format "cts: %-18s fed from %-32s %5.1f um away, %d delay buffers, clock at %6.1f ps" \
+          [$inst getName] [$net getName] $gap $stages $memory_arrival]
 }
 
 join_label_region
@@ -171,10 +207,8 @@ foreach corner {ss ff} {
 # Timing repair
 # ============================================================================
 
-# Scan shift paths get hold repair only with the scan enable free; its
-# functional budget then times the enable as well
-unset_case_analysis [get_ports scan_en]
-
+# The scan enable stays held: its tree is never timed in any mode, while the
+# scan inputs keep their setup and hold checks, so shift paths get hold repair
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
@@ -205,5 +239,4 @@ foreach corner {ss ff} {
   report_clock_latency -scenes $corner >> $report
 }
 
-set_case_analysis 0 [get_ports scan_en]
 write_db [file join $::env(STAGE_DIR) cts.odb]

@@ -21,27 +21,48 @@ set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_SIGNAL_LAYER)
 # The platform's derating of the routing layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-# The report lists overflowing gcells only, so an old one must not remain
+# The report lists overflowing gcells only, so an old one must not remain.
+# Detailed routing does not clear a congested global route in useful time,
+# so the stage stops on any overflow and leaves the report to be read.
+proc check_overflow {report stage} {
+  set overflow 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set overflow [regexp -all -line {^\s*violation type} $text]
+    if {!$overflow && [string trim $text] ne ""} {
+      error "route: $report is not in the expected form"
+    }
+  }
+  puts "route: $overflow overflowing gcell edges after $stage"
+  if {$overflow} {
+    write_db [file join $::env(STAGE_DIR) global_route.odb]
+    error "route: global routing overflows on $overflow gcell edges, see $report"
+  }
+}
+
 set congestion [file join $::env(STAGE_DIR) congestion.rpt]
 file delete -force $congestion
 global_route -allow_congestion -congestion_report_file $congestion -verbose
-
-# Detailed routing does not clear a congested global route in useful time,
-# so the stage stops on any overflow and leaves the report to be read
-set overflow 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  set overflow [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "route: $overflow overflowing gcell edges after global routing"
-if {$overflow > 0} {
-  write_db [file join $::env(STAGE_DIR) global_route.odb]
-  error "route: global routing overflows on $overflow gcell edges, see $congestion"
-}
+check_overflow $congestion "global routing"
 
 estimate_parasitics -global_routing
 report_corner_slack "global route"
+
+# Global wires time worse than the placement estimate, so setup and hold are
+# repaired once more on them, and the moved cells routed again
+set hold_margin_ps 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+global_route -start_incremental
+join_label_region
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+check_overflow $congestion "repair"
+
+estimate_parasitics -global_routing
+report_corner_slack "global route repaired"
 
 # ============================================================================
 # Antennas
@@ -66,8 +87,6 @@ write_guides [file join $::env(STAGE_DIR) route.guide]
 
 set drc_report [file join $::env(STAGE_DIR) drc.rpt]
 detailed_route \
-  -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) \
-  -top_routing_layer    $::env(MAX_SIGNAL_LAYER) \
   -output_drc           $drc_report \
   -droute_end_iter      64 \
   -verbose              1
