@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vertex_grouper #(
-  parameter int LABEL_DEPTH = 256
+  parameter int LABEL_DEPTH = 192
 ) (
   input  logic        clk,
   input  logic        rst_n,

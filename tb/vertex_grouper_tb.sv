@@ -1081,9 +1081,19 @@ module vertex_grouper_tb;
   // ==========================================================================
 
   task automatic run_workload();
-    longint cycles;
+    longint      cycles;
+    logic [63:0] header;
     power_up(POWER_UP_NS);
     play_and_check("workload");
+
+    // Each event is the specification's worst case
+    for (int event_number = 0; event_number < event_count; event_number++) begin
+      header = alt_word(event_number, 0, 0);
+      if (int'(header[61:53]) != case_depth || header[40:31] != 10'd768
+          || header[30:24] != 7'd64 || header[23:22] != 2'd3)
+        report_error($sformatf("workload event %0d is not a worst case: header %016x", event_number, header));
+    end
+
     for (int event_number = 1; event_number < start_count && event_number < MAX_STARTS; event_number++)
       $display("BENCH INFO: event %0d first beat %0d cycles after the previous one", event_number,
                start_cycle[event_number] - start_cycle[event_number - 1]);
@@ -1091,6 +1101,8 @@ module vertex_grouper_tb;
     if (cycles == 0)
       report_error("too few events for the steady-state figure");
     $display("FIGURE cycles_per_event %0d", cycles);
+    if (cycles > TARGET_CYCLES)
+      report_error($sformatf("worst-case events take %0d cycles each, more than %0d", cycles, TARGET_CYCLES));
     if (event_count >= 4) begin
       $display("FIGURE emit_cycles %0d", final_cycle[3] - header_cycle[3] + 1);
       $display("FIGURE first_event_latency_cycles %0d", final_cycle[0] - start_cycle[0]);
@@ -1115,6 +1127,10 @@ module vertex_grouper_tb;
 
     // DR-1: chains in each bank arrangement
     play_and_check("dr_chain");
+
+    // DR-1: both labels of an edge forwarded from the previous read cycle
+    clean_restart();
+    play_and_check("dr_forwarding");
 
     // DR-2: short events behind worst-case ones, the second pair under back-pressure
     clean_restart();
@@ -1586,7 +1602,7 @@ module vertex_grouper_tb;
     case (name)
       "workload":       limit_ns = 40000.0;
       "random_events":  limit_ns = 60000.0;
-      "dr_cases":       limit_ns = 50000.0;
+      "dr_cases":       limit_ns = 75000.0;
       "limits":         limit_ns = 80000.0;
       "backpressure":   limit_ns = 30000.0;
       "framing":        limit_ns = 25000.0;

@@ -45,7 +45,7 @@ and configuration.
 
 Run with no arguments to rewrite the files, or with --check to compare them
 with a fresh generation. --depth gives the design's LABEL_DEPTH when it is not
-256.
+192.
 """
 
 import argparse
@@ -58,10 +58,12 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import (  # noqa: E402
+    COMPARE_DISTANCE,
     EDGE_CAP,
     Beat,
     Idle,
-    LABEL_DEPTH_DEFAULT,
+    LABEL_DEPTH_MAX,
+    MAX_VERTICES,
     REGISTER_EVENT_COUNT,
     REGISTER_FRAMING_COUNT,
     REGISTER_ID,
@@ -86,7 +88,7 @@ from model import (  # noqa: E402
 )
 
 CASE_DIRECTORY = ROOT / "tests" / "cases"
-LABEL_DEPTH    = LABEL_DEPTH_DEFAULT
+LABEL_DEPTH    = 192
 CASE_ENTRIES   = 8192
 MAX_CONFIGS    = 16
 FORMAT_MAGIC   = 0x5647
@@ -254,6 +256,130 @@ def worst_case_search(rng, edges_wanted=768, roots_wanted=64, non_converged=None
     return words
 
 
+def window_pairs(classes):
+    """Pairs within the comparison distance whose time classes are two apart, so not edges."""
+    return sum(1 for later in range(len(classes)) for earlier in range(max(0, later - COMPARE_DISTANCE), later)
+               if abs(classes[later] - classes[earlier]) > 1)
+
+
+def cluster_classes(rng, track_count, missing_wanted):
+    """Time classes 0, 1 and 2 for a dense cluster, leaving out exactly the wanted number of pairs.
+
+    Every fourth track stays in class 1, so the cluster remains one group. The other tracks move
+    to class 0 or 2 while the pairs left out stay within the wanted number, and a second pass
+    changes single tracks until it is met. A draw that falls short is drawn again.
+    """
+    for _ in range(20):
+        classes = [1] * track_count
+        missing = 0
+        free    = [position for position in range(track_count) if position % 4]
+
+        def best_move(position, choices):
+            previous = classes[position]
+            best     = None
+            for candidate in choices:
+                if candidate == previous:
+                    continue
+                classes[position] = candidate
+                gain              = window_pairs(classes) - missing
+                if 0 <= gain <= missing_wanted - missing and (best is None or gain > best[0]):
+                    best = (gain, candidate)
+            classes[position] = previous
+            return best
+
+        # Spread classes 0 and 2
+        rng.shuffle(free)
+        for position in free:
+            move = best_move(position, rng.sample((0, 2), 2))
+            if move:
+                classes[position]  = move[1]
+                missing           += move[0]
+
+        # Single changes up to the wanted number
+        for position in free * 2:
+            if missing == missing_wanted:
+                return classes
+            move = best_move(position, (0, 1, 2))
+            if move and move[0] > 0:
+                classes[position]  = move[1]
+                missing           += move[0]
+        if missing == missing_wanted:
+            return classes
+    raise RuntimeError("cluster classes do not reach the wanted edge count")
+
+
+def constructed_worst_case(rng, edges_wanted=768, non_converged=None):
+    """LABEL_DEPTH tracks in 64 groups: a dense cluster, one slow group and 62 pairs.
+
+    The slow group is a path in time laid out against z order, so that labels reach its end
+    only in a later sweep: three tracks change the file in sweep 2, five tracks also in sweep 3.
+    The cluster's time classes set the edge count exactly. A cluster of more than 65 tracks
+    would need more pairs left out than three classes give, so the tracks beyond it stand
+    alone. With more than 768 edges the cluster comes last, so that the dropped edge leaves it
+    whole. The cuts are the reset values (tolerance 3, window 16).
+    """
+    slow_size  = 5 if non_converged else 3
+    path_order = [0, 2, 1, 4, 3] if non_converged else [0, 2, 1]
+    pair_count = MAX_VERTICES - 2
+    size       = min(LABEL_DEPTH - slow_size - 2 * pair_count, 65)
+    lone_count = LABEL_DEPTH - slow_size - 2 * pair_count - size
+    full_edges = size * COMPARE_DISTANCE - COMPARE_DISTANCE * (COMPARE_DISTANCE + 1) // 2
+    wanted     = edges_wanted - pair_count - (slow_size - 1)
+    classes    = cluster_classes(rng, size, full_edges - wanted)
+
+    # Groups in z order
+    groups = ["pair"] * pair_count + ["lone"] * lone_count + ["slow"]
+    rng.shuffle(groups)
+    if edges_wanted > EDGE_CAP:
+        groups.append("cluster")
+    else:
+        groups.insert(rng.randrange(len(groups) + 1), "cluster")
+
+    # Groups lie 30 apart in z0 and hold their z0 within 2, so only time separates their tracks.
+    # Time classes are 12 apart with a spread of 4: neighbours are within the window, and
+    # classes two apart are outside it.
+    tracks = []
+    for number, group in enumerate(groups):
+        z0   = -1950 + 30 * number
+        time = rng.randint(-400, 400)
+        if group == "pair":
+            times = [time, time + rng.randint(-16, 16)]
+        elif group == "lone":
+            times = [time]
+        elif group == "slow":
+            times = [0] * slow_size
+            for step, position in enumerate(path_order):
+                times[position] = time + 12 * step + rng.randint(0, 4)
+        else:
+            times = [time + 12 * time_class + rng.randint(0, 4) for time_class in classes]
+        offsets = sorted(rng.randint(0, 2) for _ in times)
+        tracks += [(z0 + offset, track_time, rng.randint(1, 6), rng.randint(1, 255))
+                   for offset, track_time in zip(offsets, times)]
+    return [track_word(z0, time, dz, weight, position, rng.randrange(16))
+            for position, (z0, time, dz, weight) in enumerate(tracks)]
+
+
+def worst_case(rng, edges_wanted=768, non_converged=None):
+    """Event with LABEL_DEPTH tracks, the given edges, three sweeps and 64 vertices.
+
+    At the full depth a local search finds one. Below it the search does not converge, since
+    its events need more tracks for 64 separate groups and 768 edges, so the event is
+    constructed. The model confirms both.
+    """
+    if LABEL_DEPTH == LABEL_DEPTH_MAX:
+        return worst_case_search(rng, edges_wanted, non_converged=non_converged)
+
+    for _ in range(20):
+        words  = constructed_worst_case(rng, edges_wanted, non_converged)
+        result = run_event(event_beats(words), label_depth=LABEL_DEPTH)
+        if (result.track_count == LABEL_DEPTH and result.edges_found == edges_wanted
+                and result.edges_stored == min(edges_wanted, EDGE_CAP) and result.sweeps == 3
+                and result.vertex_count == MAX_VERTICES and not result.vertex_overflow
+                and (non_converged is None or result.non_converged == non_converged)):
+            return words
+    raise RuntimeError("no constructed worst case passes the model")
+
+
 def cluster_event(rng, sizes, z_step=50):
     """Groups of tracks with equal z0, joined within a group and apart from the others."""
     tracks = []
@@ -319,6 +445,47 @@ def unsettled_events(rng, count, misplaced_wanted):
         if result.non_converged and (misplaced > 0) == misplaced_wanted:
             events.append(words)
     return events
+
+
+def forwarding_event(rng):
+    """Short event of random z0 steps, uncertainties and time classes."""
+    track_count = rng.randint(12, 64)
+    step_max    = rng.randint(0, 4)
+    class_count = rng.randint(2, 16)
+    tracks      = []
+    z0          = 0
+    for _ in range(track_count):
+        z0 += rng.randint(0, step_max)
+        tracks.append((z0, 12 * rng.randrange(class_count) + rng.randint(0, 4), rng.randint(0, 3), rng.randint(1, 255)))
+    return [track_word(z0 - 500, time, dz, weight, position, rng.randrange(16))
+            for position, (z0, time, dz, weight) in enumerate(tracks)]
+
+
+def forwarded_larger(result):
+    """(lane, first lane, second lane) of each edge whose two labels come from the previous read cycle.
+
+    The first endpoint's label comes from the first lane's surviving write and the second's from
+    the second lane's, and the first is the larger, so the lane must pick the merge stage's order.
+    """
+    found = set()
+    trace = result.propagation.trace
+    for previous, current in zip(trace, trace[1:]):
+        if previous.sweep != current.sweep:
+            continue
+        smallest = {}
+        for step in previous.steps:
+            smallest[step.target] = min(smallest.get(step.target, step.new), step.new)
+        survivors = [step for step in previous.steps if step.new == smallest[step.target]]
+        for lane in range(4):
+            edge = 4 * current.index + lane
+            if edge >= result.edges_stored:
+                continue
+            earlier, later = result.edges[edge]
+            for first in survivors:
+                for second in survivors:
+                    if first.target == earlier and second.target == later and second.new < first.new:
+                        found.add((lane, first.lane, second.lane))
+    return found
 
 
 def number_tracks_stable(rng, tracks):
@@ -471,7 +638,7 @@ def encode_case(case):
 def workload_events(rng, count):
     events = []
     for number in range(count):
-        events.append(worst_case_search(rng, non_converged=bool(number % 2)))
+        events.append(worst_case(rng, non_converged=bool(number % 2)))
     return events
 
 
@@ -502,6 +669,33 @@ def case_dr_chain(rng):
     # Three sweeps fall short: the schedule decides every label
     for words in unsettled_events(rng, 8, True) + unsettled_events(rng, 8, False):
         case.add_event(words)
+    return case
+
+
+# Events whose edges take both labels from the previous read cycle with the first the larger,
+# between them in 36 of the 48 combinations of lane and lane pair
+FORWARDING_SEEDS = [
+    30201542, 10095999, 10175094, 40061044, 20186056, 20143280, 20034327, 20384744, 30096305,
+    10019798, 10227784, 30203722, 40164766, 10273273, 30101403, 20044398, 20347183, 40113453,
+    30082470, 30278738, 40064342, 40290969, 20029876, 20314099, 30229078, 40151608, 20000492,
+    20409557, 40058840, 20372516, 30217323, 40276683, 30184296, 20370765,
+]
+FORWARDING_COMBINATIONS = 36
+
+
+def case_dr_forwarding():
+    case     = Case("dr_forwarding", "edges whose two labels both come from the lanes' previous read cycle")
+    combined = set()
+    for seed in FORWARDING_SEEDS:
+        words  = forwarding_event(random.Random(seed))
+        result = run_event(event_beats(words), label_depth=LABEL_DEPTH, keep_trace=True)
+        found  = forwarded_larger(result)
+        if not found:
+            raise RuntimeError(f"forwarding event {seed} holds no edge of its kind")
+        combined |= found
+        case.add_event(words)
+    if len(combined) < FORWARDING_COMBINATIONS:
+        raise RuntimeError(f"forwarding events cover {len(combined)} lane combinations, not {FORWARDING_COMBINATIONS}")
     return case
 
 
@@ -557,7 +751,7 @@ def case_limits(rng, worst_events):
 
     # 768 and 769 edges
     case.add_event(worst_events[0])
-    case.add_event(worst_case_search(rng, edges_wanted=769))
+    case.add_event(worst_case(rng, edges_wanted=769))
     case.checkpoint()
 
     # LABEL_DEPTH and LABEL_DEPTH + 1 tracks, then beats well past the limit
@@ -580,7 +774,7 @@ def case_limits(rng, worst_events):
 
     # Three sweeps that still change
     case.add_event(chain_event(rng, 0, 0))
-    case.add_event(worst_case_search(rng, non_converged=True))
+    case.add_event(worst_case(rng, non_converged=True))
     case.checkpoint()
 
     # Comparisons at the edge of the cuts, at every distance
@@ -704,6 +898,7 @@ def build_cases():
         lambda: case_dr_chain(random.Random(3)),
         lambda: case_dr_behind(random.Random(4), worst_events),
         lambda: case_dr_config(random.Random(5)),
+        case_dr_forwarding,
         lambda: case_limits(random.Random(6), worst_events),
         lambda: case_limits_dense(random.Random(7)),
         lambda: case_backpressure(random.Random(8)),
@@ -717,7 +912,7 @@ def main(arguments=None):
     global LABEL_DEPTH
     parser = argparse.ArgumentParser(description="Write the testbench case files from the reference model")
     parser.add_argument("--check", action="store_true", help="compare the files with a fresh generation")
-    parser.add_argument("--depth", type=int, default=LABEL_DEPTH_DEFAULT, help="LABEL_DEPTH of the design")
+    parser.add_argument("--depth", type=int, default=LABEL_DEPTH, help="LABEL_DEPTH of the design")
     options     = parser.parse_args(arguments)
     LABEL_DEPTH = options.depth
 
