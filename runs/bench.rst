@@ -1,0 +1,45 @@
+.. ============================================================================
+.. bench.rst: testbench and mutants at depth 192
+.. ============================================================================
+
+==================================
+Run Record: Testbench and Mutants
+==================================
+
+1 Run
+=====
+
+Run B1 is ``signoff run signoff/vertex_grouper.toml --only lock,design,bench,mutants`` on commit 0282a8e, pinned to
+seven cores. Lock, design, bench (ten runs, 14 of 14 items) and mutants passed::
+
+    PASS  bench        14 of 14 items passed, 284 s
+    PASS  mutants      2 of 2 items passed, 401 s
+    figures: bench_cycles_per_event=843 bench_emit_cycles=293 bench_first_event_latency_cycles=1392
+             bench_nonconverged_rate_pct=6.7 bench_dense_cycles_per_event=647
+
+The workload runs ten worst-case events of 192 tracks, 768 stored edges, three sweeps and 64 vertices back to back,
+so 843 cycles per event leaves 237 cycles (22%) of the 1,080-cycle budget.
+
+2 Surviving Mutants
+===================
+
+Two mutants of the 30 drawn over all modules survived. Both were worked through by hand, and no input was found
+that shows either at an output, so they stay listed here as a weakness of the bench rather than of the design.
+
+- ``emit_stage.sv`` line 62, ``port_reset`` inverted in the clock-gate enable. The gate then stays open while the
+  emit stage is idle, and nothing behind it changes state when clocked while idle. It costs power only.
+- ``propagation_lane.sv`` line 196, a ``both_equal`` term stuck at 0. It adds a candidate whose label equals the
+  one forwarded from the previous read cycle, which is already the entry's label, so the write is blocked and the
+  change flag is already set by that cycle's own candidate.
+
+A third forwarding mutant (``both_larger`` of lane 2) survived the first runs. It needs an edge whose two endpoint
+labels both come from the previous read cycle, which only the backward sweep gives, so the case ``dr_forwarding``
+was added to ``dr_cases`` and catches it now.
+
+3 Known Weakness
+================
+
+With a random or all-ones start state, several RTL assertions (event sequencer ownership, ``start_idle``, the
+memory wrappers' and macro models' same-address checks) fire in the first ten cycles, before each unit's reset
+copy has left its random value. Sign-off's bench starts from zeros and does not see this; its gate-level runs from
+random starts will, through the macro models. The row for gatesim in ``signoff/pending`` carries it.
