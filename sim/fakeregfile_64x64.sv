@@ -30,10 +30,22 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The macro has no reset pin, so the same-address check waits for an edge
+  // with both ports idle, because the ports carry the start state until reset has acted.
+  logic check_armed;
+
+  initial check_armed = 1'b0;
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // Both clocks are one net, so one edge sees both ports. The macro's
   // result for a read and a write of one address in one cycle is not modelled.
   always @(posedge rclk) begin
-    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
+    assert (!(check_armed === 1'b1 && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in))
       else $error("%m: read and write of address %0d in one cycle", raddr_in);
   end
 
