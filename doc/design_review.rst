@@ -57,7 +57,7 @@ The findings are listed in the following table, each with the failing case, its 
      - serious
      - Each gate's enable is ORed with its domain's reset, and its test enable is ``scan_en``.
      - the gate-level runs from random starts, the four-state simulation
-     - four-state simulation passed; gate-level runs from random starts not run yet
+     - four-state simulation passed; gate-level runs on the synthesized netlist pass from three random starts and all ones (signoff gatesim at commit 8751d20)
    * - DR-6
      - With an asynchronously asserted reset and a registered ``track_ready``, the sorter counts a beat as taken on the same edge that clears the input register.
      - serious

@@ -21,6 +21,44 @@ sdc  = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc  = ["flow/constraints/shift.sdc"]
 
+# Scan chains are stitched after placement, onto ports that the RTL ties off
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in before placement and chained after it"
+
+# Memory power for the drop analysis, as the specification gives it
+[power]
+macro_mw.fakeram7_128x64    = 1.5
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeregfile_64x64  = 1.5
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each raw reset enters two-flop synchronisers only, the core's also one into cfg_clk that blocks the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["register_port.request_level", "registers.response_level", "core_reset.core_in_reset"]
+reason = "handshake levels and the core reset window, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["register_port.request_write", "register_port.request_address", "register_port.request_data"]
+reason = "request word held from launch until the synchronised response returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["registers.response_data"]
+reason = "response word held from the response level until the next request is seen"
+
 # Memories, with the project's own simulation models
 [[macro]]
 name  = "fakeram7_128x64"
@@ -33,3 +71,17 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+
+[[coverage.exclude]]
+module = "loader"
+text   = ["if (pop && skid_count == 2'd2 && taken)"]
+reason = "track_ready counts the beat in flight, so no beat is taken while both skid entries are full"
+
+[[coverage.exclude]]
+module = "result_formatter"
+text   = ["state <= track_total != 9'd0 ? ASSOCIATION : FINISH"]
+reason = "a vertex holds at least two tracks, so an event with vertex records never has a track count of zero"

@@ -27,7 +27,9 @@ foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
 # ============================================================================
 
 # Clock, hold and repair buffers placed inside the label file's fence serve
-# its cells, so they join its group rather than being pushed out of it
+# its cells, so they join its group rather than being pushed out of it. A
+# cell across the fence's edge stays out, since the legaliser fails on a
+# group cell that it must pull in (DPL-0017).
 proc join_label_region {} {
   set block  [ord::get_db_block]
   set group  [$block findGroup label_file]
@@ -38,9 +40,8 @@ proc join_label_region {} {
       continue
     }
     set cell [$inst getBBox]
-    set x    [expr {([$cell xMin] + [$cell xMax]) / 2}]
-    set y    [expr {([$cell yMin] + [$cell yMax]) / 2}]
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
+        && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
       $group addInst $inst
       incr joined
     }

@@ -27,20 +27,28 @@ puts $handle "\n==== corner $corner, mode $mode ===="
 # ============================================================================
 
 # Each register's latency is taken midway between its early and late
-# arrivals, so that the derates do not count as skew
+# arrivals, so that the derates do not count as skew. OpenSTA passes no edge
+# through a clock gate whose test enable is held at 1, so in shift mode the
+# gated registers have no arrival here and are counted apart.
 set failures 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set latencies {}
+  set unclocked 0
   foreach pin [all_registers -clock $name -clock_pins -edge_triggered] {
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
-    if {[string is double -strict $early] && [string is double -strict $late]} {
+    if {[string is double -strict $early] && [string is double -strict $late]
+        && abs($early) < 1e6 && abs($late) < 1e6} {
       lappend latencies [expr {($early + $late) / 2}]
+    } else {
+      incr unclocked
     }
   }
+  if {$unclocked} {
+    puts $handle [format "%-8s %5d registers without an arrival in this mode" $name $unclocked]
+  }
   if {![llength $latencies]} {
-    puts $handle [format "%-8s no register is clocked in this mode" $name]
     continue
   }
   set least [tcl::mathfunc::min {*}$latencies]

@@ -31,9 +31,11 @@ check_supplies
 # ============================================================================
 
 set final [file join $::env(STAGE_DIR) final]
-write_db      $final.odb
-write_def     $final.def
-write_verilog $final.v
+write_db  $final.odb
+write_def $final.def
+
+# The netlist leaves out cells with no logic: fill, decaps and taps
+write_verilog -remove_cells [concat $fill_cells $::env(TAP_CELL)] $final.v
 
 # Cell layouts, one for each threshold flavour in the cell LEF files
 set cell_gds {}

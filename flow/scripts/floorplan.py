@@ -176,8 +176,9 @@ if len(label_paths) != 1:
 label_cells = [i for i in cells if hierarchy.under(i.getName(), label_paths)]
 label_area = sum(to_um(i.getMaster().getWidth()) * to_um(i.getMaster().getHeight()) for i in label_cells)
 
-# Sized for 65% fill, never longer than the specification's share
-label_fill = 0.65
+# Sized for 50% fill, never longer than the specification's share. Sized for
+# 65%, the region reached 74% after repair and detailed routing stalled in it.
+label_fill = 0.50
 label_max = float(os.environ["LABEL_SHARE_MAX"]) / 100 * length
 label_length = snap(min(label_max, label_area / label_fill / height), site_width)
 label_x0 = snap(band_x(label_start) - core_x0, site_width) + core_x0

@@ -55,10 +55,13 @@ report_corner_slack "global route"
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
-global_route -start_incremental
 join_label_region
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+# The incremental route left single gcells in the label region over capacity,
+# so the design is routed again in full
+file delete -force $congestion
+global_route -allow_congestion -congestion_report_file $congestion
 check_overflow $congestion "repair"
 
 estimate_parasitics -global_routing
@@ -87,9 +90,10 @@ write_guides [file join $::env(STAGE_DIR) route.guide]
 
 set drc_report [file join $::env(STAGE_DIR) drc.rpt]
 detailed_route \
-  -output_drc           $drc_report \
-  -droute_end_iter      64 \
-  -verbose              1
+  -output_drc            $drc_report \
+  -drc_report_iter_step  4 \
+  -droute_end_iter       64 \
+  -verbose               1
 
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations routing violations after detailed routing"

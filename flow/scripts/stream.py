@@ -2,12 +2,6 @@
 # stream.py: final DEF and cell layouts merged into GDS
 # ============================================================================
 
-# Run by klayout -zz -r, with input_def, output_gds, tech_file, lef_files and
-# cell_gds given by -rd.
-# The platform's .lyt names its LEF files relative to the DEF's folder, and a
-# DEF read from elsewhere would lose its vias with warnings only, so the LEF
-# files are given here with absolute paths.
-
 import os
 import re
 import sys
@@ -17,6 +11,11 @@ import pya
 # Memories have abstracts only; every other cell must find its layout
 ALLOW_EMPTY = re.compile(r"fake(ram|regfile).*")
 
+# input_def, output_gds, tech_file, lef_files and cell_gds come from -rd
+
+# The platform's .lyt names its LEF files relative to the DEF's folder, and a
+# DEF read from elsewhere would lose its vias with warnings only, so the LEF
+# files are given with absolute paths
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
