@@ -171,9 +171,12 @@ $(CTS_ODB): $(BUILD)/cts/inputs.sha
 	  2>&1 | tee $(@D)/scan_stitch.log
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log flow/scripts/cts.tcl
 
+# Detailed routing passes; fewer give a dirty route in bounded time
+export ROUTE_ITERATIONS ?= 64
+
 $(BUILD)/route/inputs.sha: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/route.tcl -- $(BACKEND_VARS)
+	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/route.tcl -- $(BACKEND_VARS) $(ROUTE_ITERATIONS)
 
 $(ROUTE_ODB): $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
@@ -205,9 +208,11 @@ clock-report: $(FINAL_ODB)
 scan-sim: $(FINAL_ODB)
 	$(PIN) python3 tb/scan/scan_shift.py $(BUILD)/final/final.v $(SCAN_CHAINS) $(BUILD)/scan_sim
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(FINAL_ODB)
 	status=0; $(MAKE) -k clock-report scan-sim || status=1; \
-	signoff run $(SIGNOFF) -j $(NUM_THREADS) || status=1; exit $$status
+	signoff run $(SIGNOFF) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; exit $$status
 
 # ============================================================================
 # Continuous integration

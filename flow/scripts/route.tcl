@@ -83,6 +83,7 @@ if {$antennas > 0} {
 puts "route: $antennas antenna violations after global routing"
 
 write_guides [file join $::env(STAGE_DIR) route.guide]
+write_db     [file join $::env(STAGE_DIR) global_route.odb]
 
 # ============================================================================
 # Detailed routing
@@ -92,7 +93,7 @@ set drc_report [file join $::env(STAGE_DIR) drc.rpt]
 detailed_route \
   -output_drc            $drc_report \
   -drc_report_iter_step  4 \
-  -droute_end_iter       64 \
+  -droute_end_iter       $::env(ROUTE_ITERATIONS) \
   -verbose               1
 
 set violations [drt::detailed_route_num_drvs]
