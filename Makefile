@@ -226,7 +226,7 @@ ci-model:
 	python3 -m pytest -q model/tests
 
 ci-signoff:
-	signoff run $(SIGNOFF) -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-flow: $(GLOBAL_PLACE_ODB)
 
