@@ -37,6 +37,7 @@ export CORE_UTILIZATION := 52
 export CORE_ASPECT      := 4
 export LABEL_MODULE     := label_file
 export LABEL_SHARE_MAX  := 25
+export SLVT_SHARE_MAX   := 35
 export MIN_SIGNAL_LAYER := M2
 export MAX_SIGNAL_LAYER := M7
 export POWER_LAYERS     := M8 M9
@@ -195,7 +196,7 @@ $(FINAL_ODB): $(BUILD)/final/inputs.sha
 # ============================================================================
 
 CLOCK_REPORT := runs/clock_tree.txt
-.PHONY: clock-report scan-sim
+.PHONY: clock-report scan-sim four-state final-check
 
 # One session for each mode and corner
 clock-report: $(FINAL_ODB)
@@ -208,10 +209,17 @@ clock-report: $(FINAL_ODB)
 scan-sim: $(FINAL_ODB)
 	$(PIN) python3 tb/scan/scan_shift.py $(BUILD)/final/final.v $(SCAN_CHAINS) $(BUILD)/scan_sim
 
+four-state:
+	$(PIN) tb/four_state_sim.sh
+
+# Floorplan targets, threshold mix and lanes on the final layout
+final-check: $(FINAL_ODB)
+	$(PYROAD) flow/scripts/check_floorplan.py $(FINAL_ODB)
+
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: $(FINAL_ODB)
-	status=0; $(MAKE) -k clock-report scan-sim || status=1; \
+	status=0; $(MAKE) -k clock-report scan-sim four-state final-check || status=1; \
 	signoff run $(SIGNOFF) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; exit $$status
 
 # ============================================================================

@@ -68,8 +68,21 @@ check(start is not None and abs(start.getValue() - target) <= 1.0,
       f"starting utilization {start.getValue() if start else float('nan'):.1f}%, target {target:.0f}%")
 
 core_area = um(core.dx()) * um(core.dy())
-area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in block.getInsts())
-print(f"      placed utilization {100 * area / core_area:.1f}% of {core_area:.0f} um2")
+area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in block.getInsts()
+           if i.getMaster().getType() != "CORE_SPACER")
+print(f"      placed utilization {100 * area / core_area:.1f}% of {core_area:.0f} um2, fill left out")
+
+
+# ============================================================================
+# Threshold mix
+# ============================================================================
+
+logic = [i for i in block.getInsts()
+         if not i.getMaster().isBlock() and i.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+slvt = [i for i in logic if i.getMaster().getName().endswith("_SL")]
+slvt_share = 100 * len(slvt) / len(logic)
+check(slvt_share <= float(os.environ["SLVT_SHARE_MAX"]),
+      f"SLVT {len(slvt)} of {len(logic)} cells, {slvt_share:.1f}%")
 
 
 # ============================================================================
@@ -170,6 +183,18 @@ if region is not None and path is not None:
     region_area = um(length) * um(box.yMax() - box.yMin())
     filled = sum(um(n.getMaster().getWidth()) * um(n.getMaster().getHeight()) for n in region_insts)
     print(f"      label region density {100 * filled / region_area:.1f}%")
+
+    # Lanes east of the region, in a band a tenth of the core long
+    band = (box.xMax(), box.xMax() + core.dx() // 10)
+    for lane in range(4):
+        lane_prefix = f"group/gen_lane[{lane}].u_lane/"
+        xs = sorted((c.getBBox().xMin() + c.getBBox().xMax()) // 2 for c in cells
+                    if c.getName().replace("\\", "").startswith(lane_prefix))
+        median = xs[len(xs) // 2] if xs else -1
+        outside = sum(1 for x in xs if not band[0] <= x <= band[1])
+        check(xs and band[0] <= median <= band[1],
+              f"lane {lane}: median at {um(median):.1f} um, band {um(band[0]):.1f} to {um(band[1]):.1f} um,"
+              f" {outside} of {len(xs)} cells outside it")
 
 
 # ============================================================================
