@@ -41,7 +41,7 @@ The names in the following table are used by the sign-off limits and the flow sc
    * - Port prefixes
      - ``track_`` (input), ``result_`` (output), ``cfg_`` (register port), ``scan_`` and ``test_mode`` (test)
    * - Sizing parameter
-     - ``LABEL_DEPTH``, the maximum number of tracks per event, 192 to 256 (default 256)
+     - ``LABEL_DEPTH``, the maximum number of tracks per event, 192 to 256 (default 192, the built size)
    * - Core reset delay
      - ``CORE_RESET_DELAY``, 48 ``clk`` cycles
 
@@ -680,3 +680,8 @@ A label entry costs about 100 cells (26,000 / 256 = 102), so ``LABEL_DEPTH`` 192
 The block takes one worst-case event of 256 tracks and 768 edges every 1,080 cycles with ``result_ready`` held at 1, which is one event per 1.2 us at 900 MHz. S2 sets the rate at 961 cycles, with 11% to spare. S1 and S3 overlap with S2 of other events. A smaller ``LABEL_DEPTH`` shortens every stage.
 
 The testbench's workload run feeds worst-case events back to back and reports the steady-state cycles between the first beats of consecutive events, together with the length of S3 (measured: see runs). The random_events run reports the share of realistic events with the non-converged flag set (measured: see runs).
+
+19 RTL Freeze
+=============
+
+The RTL is frozen at commit 87e8357, whose RTL last changed in commit 0282a8e. From then on an RTL change needs a reason from a report, a review or a failing test, and that reason is given in the commit message and in the run record of the run that calls for it.

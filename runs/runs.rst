@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. Run SO1's timing is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -89,6 +89,47 @@ core. A dash means that the stage does not give the figure.
      - 47,949 after iteration 0
      - \-
 
+   * - P3
+     - 9569ae9
+     - 192
+     - detailed placement
+     - +0.1
+     - 0
+     - \-
+     - 0
+     - \-
+     - 10,850 (57%)
+   * - C3
+     - 9569ae9
+     - 192
+     - clock tree, repair
+     - +4.0
+     - 0
+     - +13.9 / +8.0
+     - \-
+     - \-
+     - 11,446 (60%)
+   * - R3
+     - 5ce64f8
+     - 192
+     - global route; one detailed-routing pass
+     - -24.4
+     - -350.5
+     - +17.7 / -0.1
+     - 0
+     - 11,042
+     - \-
+   * - SO1
+     - 87e8357
+     - 192
+     - final, GDS, whole signoff run (extracted)
+     - -95.3
+     - -1,343
+     - +0.1 / -9.7
+     - \-
+     - 10,566
+     - 8,347 (60% with macros)
+
 2 Records
 =========
 
@@ -98,3 +139,5 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``placement.rst``: P1 and P2, loop-stage slack, label region density and congestion.
 - ``clock_tree_and_route.rst``: C2 and R2, scan chains, clock arrivals, global-route timing.
 - ``bench.rst``: B1, the testbench and mutants at depth 192, with the two surviving mutants.
+- ``first_full_pass.rst``: P3, C3, R3, F3 and SO1, the widened label region, the dirty route, the whole
+  signoff run with each failing check, and the own checks on the final layout.
