@@ -59,3 +59,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 1080
+
+# Outline, frozen at RTL freeze: 4:1 at 52% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 21574
