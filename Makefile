@@ -24,6 +24,9 @@ OPENROAD := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 PYROAD   := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -python
 STAMP    := flow/scripts/stamp.sh
 
+# Wall time and peak memory of each stage's main step
+TIMED = /usr/bin/time -a -o $(BUILD)/stage_times.txt -f "$(@F) on $(NUM_THREADS) threads: %e s, peak %M KB"
+
 # Settings shared by the stage scripts
 export DESIGN FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACROS
 export SS_LIBS FF_LIBS MACRO_LIBS SITE DONT_USE_CELLS TAP_CELL SCAN_CELL
@@ -44,9 +47,10 @@ export POWER_LAYERS     := M8 M9
 
 # Placement settings
 export PLACE_DENSITY    := 0.68
+export CELL_PAD_SITES   := 1
 export SETUP_MARGIN_PS  := 0
 
-.PHONY: all synth floorplan global_place place congestion cts route final signoff \
+.PHONY: all synth floorplan global_place place congestion cts route eco final signoff \
         ci ci-model ci-signoff ci-flow ci-early check-floorplan clean-flow FORCE
 all: place
 
@@ -60,6 +64,7 @@ GLOBAL_PLACE_ODB := $(BUILD)/place/global_place.odb
 PLACE_ODB        := $(BUILD)/place/place.odb
 CTS_ODB          := $(BUILD)/cts/cts.odb
 ROUTE_ODB        := $(BUILD)/route/route.odb
+ECO_ODB          := $(BUILD)/eco/eco.odb
 FINAL_ODB        := $(BUILD)/final/final.odb
 
 synth:        $(SYNTH_V)
@@ -68,6 +73,7 @@ global_place: $(GLOBAL_PLACE_ODB)
 place:        $(PLACE_ODB)
 cts:          $(CTS_ODB)
 route:        $(ROUTE_ODB)
+eco:          $(ECO_ODB)
 final:        $(FINAL_ODB)
 
 # A stage is redone when the content of its inputs or its settings change.
@@ -94,7 +100,7 @@ $(SYNTH_V): $(BUILD)/synth/inputs.sha
 	ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) \
 	ABC_LOAD_FF=$(ABC_LOAD_FF) TIEHI_CELL="$(TIEHI_CELL)" TIELO_CELL="$(TIELO_CELL)" \
 	BUFFER_CELL="$(BUFFER_CELL)" \
-	$(PIN) yosys -q -l $(@D)/synth.log -c flow/scripts/synth.tcl
+	$(TIMED) $(PIN) yosys -q -l $(@D)/synth.log -c flow/scripts/synth.tcl
 
 # ============================================================================
 # Floorplan: netlist, scan swap, outline, macros, pins, taps and grid
@@ -114,7 +120,7 @@ $(FLOORPLAN_ODB): $(BUILD)/floorplan/inputs.sha
 	STAGE_DIR=$(@D) SYNTH_V=$(SYNTH_V) $(OPENROAD) -log $(@D)/netlist.log flow/scripts/netlist.tcl
 	$(PYROAD) flow/scripts/scan_swap.py $(@D)/netlist.odb $(@D)/scan.odb $(SYNTH_V) 2>&1 | tee $(@D)/scan_swap.log
 	$(PYROAD) flow/scripts/floorplan.py $(@D)/scan.odb $(@D)/outline.odb $(SYNTH_V) 2>&1 | tee $(@D)/floorplan_py.log
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/floorplan.log flow/scripts/floorplan.tcl
+	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/floorplan.log flow/scripts/floorplan.tcl
 
 # ============================================================================
 # Placement: global (timing driven), then repair and detailed placement at SS
@@ -129,18 +135,18 @@ $(BUILD)/place/global_inputs.sha: $(FLOORPLAN_ODB) FORCE
 	@$(STAMP) $@ $(GLOBAL_PLACE_INPUTS) -- $(GLOBAL_PLACE_VARS)
 
 $(GLOBAL_PLACE_ODB): $(BUILD)/place/global_inputs.sha
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/global_place.log flow/scripts/global_place.tcl
+	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/global_place.log flow/scripts/global_place.tcl
 
 PLACE_INPUTS := $(GLOBAL_PLACE_ODB) $(FUNC_SDC) flow/scripts/load.tcl \
                 flow/scripts/place.tcl flow/scripts/checks.tcl
-PLACE_VARS   := $(SS_LIBS) $(MACRO_LIBS) $(SETUP_MARGIN_PS) $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER)
+PLACE_VARS   := $(SS_LIBS) $(MACRO_LIBS) $(SETUP_MARGIN_PS) $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER) $(CELL_PAD_SITES)
 
 $(BUILD)/place/inputs.sha: $(GLOBAL_PLACE_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(PLACE_INPUTS) -- $(PLACE_VARS)
 
 $(PLACE_ODB): $(BUILD)/place/inputs.sha
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/place.log flow/scripts/place.tcl
+	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/place.log flow/scripts/place.tcl
 
 # Congestion picture of the placement, from global routing
 CONGESTION_PNG := $(BUILD)/place/congestion.png
@@ -157,7 +163,7 @@ $(CONGESTION_PNG): $(PLACE_ODB) flow/scripts/congestion.tcl
 SCAN_CHAINS := $(BUILD)/cts/scan_chains.tsv
 BACKEND_TCL := flow/scripts/load.tcl flow/scripts/backend.tcl flow/scripts/checks.tcl
 BACKEND_VARS := $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SETUP_MARGIN_PS) \
-                $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER)
+                $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER) $(CELL_PAD_SITES)
 
 # Scan chains are stitched on the placed design, then the trees are built
 CTS_INPUTS := $(PLACE_ODB) $(SYNTH_V) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/hierarchy.py \
@@ -170,7 +176,7 @@ $(BUILD)/cts/inputs.sha: $(PLACE_ODB) FORCE
 $(CTS_ODB): $(BUILD)/cts/inputs.sha
 	$(PYROAD) flow/scripts/scan_stitch.py $(PLACE_ODB) $(@D)/scan.odb $(SYNTH_V) $(SCAN_CHAINS) \
 	  2>&1 | tee $(@D)/scan_stitch.log
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/cts.log flow/scripts/cts.tcl
+	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/cts.log flow/scripts/cts.tcl
 
 # Detailed routing passes; fewer give a dirty route in bounded time
 export ROUTE_ITERATIONS ?= 64
@@ -180,16 +186,24 @@ $(BUILD)/route/inputs.sha: $(CTS_ODB) FORCE
 	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/route.tcl -- $(BACKEND_VARS) $(ROUTE_ITERATIONS)
 
 $(ROUTE_ODB): $(BUILD)/route/inputs.sha
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
+	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
 
-$(BUILD)/final/inputs.sha: $(ROUTE_ODB) FORCE
+# Repair on the extracted route, then the touched nets routed again
+$(BUILD)/eco/inputs.sha: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/final.tcl flow/scripts/stream.py \
+	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/eco.tcl -- $(BACKEND_VARS) $(ROUTE_ITERATIONS)
+
+$(ECO_ODB): $(BUILD)/eco/inputs.sha
+	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/scripts/eco.tcl
+
+$(BUILD)/final/inputs.sha: $(ECO_ODB) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/final.tcl flow/scripts/stream.py \
 	  -- $(BACKEND_VARS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # final.tcl writes final.odb, .def, .v, .spef and streams final.gds
 $(FINAL_ODB): $(BUILD)/final/inputs.sha
-	STAGE_DIR=$(@D) $(OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
+	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
 
 # ============================================================================
 # Own checks on the final layout
@@ -221,6 +235,8 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_ODB)
 	status=0; $(MAKE) -k clock-report scan-sim four-state final-check || status=1; \
 	signoff run $(SIGNOFF) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; exit $$status
+
+include flow/views.mk
 
 # ============================================================================
 # Continuous integration

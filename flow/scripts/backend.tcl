@@ -57,3 +57,18 @@ proc report_corner_slack {stage} {
             [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
   }
 }
+
+# Hold repair with the test inputs free. The mode constraints hold scan_en and
+# test_mode at 0, and OpenSTA then drops the scan inputs' hold checks, while
+# sign-off's shift mode holds them at 1, where it passes no clock edge through
+# a clock gate: held either way, the flow leaves the shift paths untimed. Free,
+# both functions are timed at once, at both corners. Setup stays with the
+# inputs held, since the shift mode's setup is timed at its own period.
+proc repair_hold_with_test_inputs_free {margin_ps} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  report_corner_slack "hold repair, test inputs free, before"
+  repair_timing -hold -hold_margin $margin_ps
+  report_corner_slack "hold repair, test inputs free, after"
+  set_case_analysis 0 $test_inputs
+}

@@ -207,11 +207,9 @@ foreach corner {ss ff} {
 # Timing repair
 # ============================================================================
 
-# The scan enable stays held: its tree is never timed in any mode, while the
-# scan inputs keep their setup and hold checks, so shift paths get hold repair
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold_with_test_inputs_free $hold_margin_ps
 
 join_label_region
 detailed_placement

@@ -5,7 +5,7 @@
 source $::env(FLOW_SCRIPTS)/backend.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 
-read_db [file join $::env(STAGE_DIR) .. route route.odb]
+read_db [file join $::env(STAGE_DIR) .. eco eco.odb]
 set_cell_rules
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)

@@ -76,7 +76,11 @@ proc settle_label_region {} {
   puts "settle_label_region: $joined cells joined, $moved cells moved out"
 }
 
-# Cells kept out of repair, as in synthesis
+# Cells kept out of repair, as in synthesis. Legalisation keeps a free site
+# east of each cell, because abutting cells' M1 pins crowd the M2 access above
+# them: most of the first route's markers were M2 end-of-line faults among the
+# label file's packed cells.
 proc set_cell_rules {} {
   set_dont_use $::env(DONT_USE_CELLS)
+  set_placement_padding -global -right $::env(CELL_PAD_SITES)
 }

@@ -18,8 +18,14 @@ set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_SIGNAL_LAYER)
 # Global routing
 # ============================================================================
 
-# The platform's derating of the routing layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Derating by layer. The platform's flat 25% left M2 and M3 at 44% and 40% of
+# their capacity and M5 to M7 at 3 to 16% (run R3), with the label region's
+# pin access on M2 crowded; heavier derating low and lighter high moved a
+# third of the M2 demand upwards with no overflow in a trial global route.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-$::env(MAX_SIGNAL_LAYER) 0.15
 
 # The report lists overflowing gcells only, so an old one must not remain.
 # Detailed routing does not clear a congested global route in useful time,
@@ -54,7 +60,7 @@ report_corner_slack "global route"
 # repaired once more on them, and the moved cells routed again
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold_with_test_inputs_free $hold_margin_ps
 join_label_region
 detailed_placement
 

@@ -1,0 +1,157 @@
+# ============================================================================
+# eco.tcl: slew, setup and hold repair on the extracted route
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/backend.tcl
+source $::env(FLOW_SCRIPTS)/checks.tcl
+
+read_db [file join $::env(STAGE_DIR) .. route route.odb]
+set_cell_rules
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_layer_resistance
+
+set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+set_routing_layers -signal $signal_layers -clock M4-$::env(MAX_SIGNAL_LAYER)
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-$::env(MAX_SIGNAL_LAYER) 0.15
+
+set block [ord::get_db_block]
+set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_read {spef} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Pins of each net and the place and size of each cell, to find what repair
+# touched
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc layout_state {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state inst [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set state net [$net getName] [net_pins $net]
+  }
+  return $state
+}
+
+extract_and_read [file join $::env(STAGE_DIR) route.spef]
+report_corner_slack "eco before repair"
+set report [file join $::env(STAGE_DIR) eco.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set before [layout_state]
+global_route -start_incremental
+
+# The scan enable's net is repaired with its case freed, as in placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_hold_with_test_inputs_free 5
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before inst [$inst getName]]
+      && [lindex [dict get $before inst [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_label_region
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Wires of every net whose pins changed, or whose cells moved or were resized,
+# are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now  [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before inst $name] || [dict get $before inst $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before net $name] || [dict get $before net $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rewired wires removed"
+global_route -end_incremental
+
+# ============================================================================
+# Detailed routing of the touched nets
+# ============================================================================
+
+set drc_report [file join $::env(STAGE_DIR) drc.rpt]
+detailed_route \
+  -output_drc            $drc_report \
+  -drc_report_iter_step  4 \
+  -droute_end_iter       $::env(ROUTE_ITERATIONS) \
+  -verbose               1
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations routing violations after detailed routing"
+
+check_antennas -report_file [file join $::env(STAGE_DIR) antenna.rpt]
+global_connect
+check_supplies
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+extract_and_read [file join $::env(STAGE_DIR) eco.spef]
+report_corner_slack "eco after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} >> $report
+report_design_area
+
+write_db [file join $::env(STAGE_DIR) eco.odb]
