@@ -1,0 +1,519 @@
+.. ============================================================================
+.. integration.rst: vertex grouper integration datasheet
+.. ============================================================================
+
+==================================
+Vertex Grouper Integration Notes
+==================================
+
+1 Design
+========
+
+The vertex grouper is a flat ASAP7 hard macro that groups the tracks of one event into vertices and sends vertex records and association words. It takes tracks from the sorter on its north edge, sends results to the trigger formatter on its south edge, and is configured through a register port on its west edge. The chip places two instances of it from one abstract, and the trigger sends each instance one event every 1,080 core cycles.
+
+The design is **not signed off**. Every figure below names the run that made it (the run table of the project lists the runs). The views described here were written from the database of run F3, whose detailed route was cut to one pass, and sign-off run SO1 was made on that database. The figures will change with the release run.
+
+The hand-off views are built by ``make views`` into ``build/vertex_grouper/views/`` and are listed in the following table. None of them is kept under version control.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``vertex_grouper.gds``
+     - layout, the memories' cells left empty as in the platform
+   * - ``vertex_grouper.lef``
+     - abstract: outline, signal pins, M9 supply pins, obstructions over M1 to M9
+   * - ``vertex_grouper_ss.lib``, ``vertex_grouper_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session with that corner alone
+   * - ``vertex_grouper.v``
+     - scan-inserted netlist, without fill, decap and tap cells
+   * - ``vertex_grouper_ss.spef``, ``vertex_grouper_ff.spef``
+     - extracted parasitics; one set of extraction rules serves both corners, so the two files are equal
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the modes ``func`` and ``shift``
+   * - ``model_func.sdc``
+     - the ``func`` constraints with no driving cell on the clock ports, from which the timing models are written
+
+``make check-views`` compares the views with the final database. It fails when a LEF pin is off its terminal's edge, layer or place, when the Liberty pins differ from the netlist ports, when a model's port slack differs from the block's own by more than 5 ps, or when two instances placed as in section 7 overlap, leave the site grid or put a pin off its routing track.
+
+2 Outline and Pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is given in the following table (run F3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Value
+     - Run
+   * - Outline (LEF ``SIZE``)
+     - 293.76 x 73.44 um
+     - F3
+   * - Core inside the outline
+     - 8.64 to 285.12 um in x, 2.16 to 71.28 um in y
+     - F3
+   * - Class, symmetry
+     - ``BLOCK``, placed in R0
+     - F3
+   * - Signal pins
+     - 287, on M4 (west) and M5 (north, south), 0.024 x 0.24 um
+     - F3
+   * - Supply pins
+     - 13 ``VDD`` and 13 ``VSS`` straps on M9
+     - F3
+
+The origin is the lower-left corner of the outline. The east edge carries no pin.
+
+2.2 Pin Placement
+-----------------
+
+Pins are grouped by interface in the following table. Positions are pin centres along their edge, in um from the origin (x on the north and south edges, y on the west edge), from the abstract of run F3. Within a bus the bits are in ascending order with bit 0 at the lower coordinate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 8 24 28
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - Position (um)
+     - Faces
+   * - ``track_data[95:0]``
+     - north
+     - M5
+     - 96
+     - 122.460 to 214.620
+     - sorter
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - 2
+     - 146.892, 147.900
+     - clock and reset distribution
+   * - ``track_end``, ``track_ready``, ``track_start``, ``track_valid``
+     - north
+     - M5
+     - 4
+     - 215.532, 216.492, 217.404, 218.316
+     - sorter
+   * - ``result_data[63:0]``
+     - south
+     - M5
+     - 64
+     - 219.276 to 282.588
+     - formatter
+   * - ``result_ready``, ``result_valid``
+     - south
+     - M5
+     - 2
+     - 283.596, 284.604
+     - formatter
+   * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_ack``
+     - west
+     - M4
+     - 3
+     - 2.460, 3.036, 3.612
+     - control bus
+   * - ``cfg_addr[15:0]``
+     - west
+     - M4
+     - 16
+     - 4.188 to 12.924
+     - control bus
+   * - ``cfg_rdata[31:0]``
+     - west
+     - M4
+     - 32
+     - 13.500 to 31.500
+     - control bus
+   * - ``cfg_req``
+     - west
+     - M4
+     - 1
+     - 32.076
+     - control bus
+   * - ``cfg_wdata[31:0]``
+     - west
+     - M4
+     - 32
+     - 32.652 to 50.652
+     - control bus
+   * - ``cfg_write``, ``scan_en``
+     - west
+     - M4
+     - 2
+     - 51.228, 51.804
+     - control bus, test controller
+   * - ``scan_in[15:0]``
+     - west
+     - M4
+     - 16
+     - 52.380 to 61.116
+     - test controller
+   * - ``scan_out[15:0]``
+     - west
+     - M4
+     - 16
+     - 61.692 to 70.428
+     - test controller
+   * - ``test_mode``
+     - west
+     - M4
+     - 1
+     - 71.004
+     - test controller
+
+Every pin centre lies on a routing track of the platform's track grid (M4 pitch 0.048 um from 0.012 um in y, M5 pitch 0.048 um from 0.012 um in x). Every signal pin is registered inside the block, except that ``result_ready`` reaches the load enable of the result register through one or two gates.
+
+3 Clocks and Port Timing
+========================
+
+3.1 Clocks
+----------
+
+The clocks are given in the following table. Insertion is the models' clock tree path for a rising edge, from the pin to the registers, and the skew is from the clock report of the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 22 24
+
+   * - Clock
+     - Period
+     - Insertion at SS, min to max (ps)
+     - Insertion at FF, min to max (ps)
+     - Skew at SS, FF (ps)
+   * - ``clk``
+     - 1.111 ns (``func``), 10 ns (``shift``)
+     - 296.4 to 407.3
+     - 184.9 to 241.3
+     - 98.1, 49.7
+   * - ``cfg_clk``
+     - 10 ns
+     - 64.8 to 74.4
+     - 40.1 to 46.4
+     - 3.9, 3.6
+
+Insertion figures are from the models of run F3, skew from the clock report of run SO1. ``clk`` and ``cfg_clk`` are asynchronous to each other inside the block, and the chip needs no timing relation between them. The models expect an ideal clock edge at the pin and contain the insertion in every arc, so the chip's tree balances the block's ``clk`` pin against the chip's own registers with the insertion figure above as the pin's latency.
+
+3.2 Port Budgets
+----------------
+
+The specification gives the time allowed outside the block at each port, counted from the mean clock arrival at the port registers (the interface specification, section 2.2). They are repeated in the following table for the chip's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 29 29
+
+   * - Ports
+     - Clock
+     - Input delay, maximum
+     - Output delay, maximum
+   * - ``track_*``
+     - ``clk``
+     - 444 ps (40%)
+     - 444 ps (40%)
+   * - ``result_*``
+     - ``clk``
+     - 556 ps (50%)
+     - 556 ps (50%)
+   * - ``cfg_*``, ``scan_*[15]``
+     - ``cfg_clk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_*[14:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 556 ps (50%)
+     - 556 ps (50%)
+
+The minimum delays are 0. Inputs are assumed driven by ``BUFx4_ASAP7_75t_L``, and outputs drive 10 fF.
+
+3.3 Model Figures
+-----------------
+
+The Liberty models give the figures in the following table, for one input and one output of each interface. Setup and hold are relative to the clock edge at the block's pin, the larger of rise and fall. Clock to output is read at 10 fF, the larger of rise and fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 18 18 18 14
+
+   * - Port
+     - Clock
+     - Arc
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - ``track_valid``
+     - ``clk``
+     - setup, hold
+     - -168.9, 203.5
+     - -122.3, 145.5
+     - F3
+   * - ``track_data[95]``
+     - ``clk``
+     - setup, hold
+     - -170.9, 210.3
+     - -127.0, 151.7
+     - F3
+   * - ``track_ready``
+     - ``clk``
+     - clock to output
+     - 582.1
+     - 335.3
+     - F3
+   * - ``result_ready``
+     - ``clk``
+     - setup, hold
+     - 90.9, 232.2
+     - 26.3, 154.5
+     - F3
+   * - ``result_data[0]``
+     - ``clk``
+     - clock to output
+     - 474.3
+     - 274.9
+     - F3
+   * - ``cfg_req``
+     - ``cfg_clk``
+     - setup, hold
+     - 24.9, 10.6
+     - 6.3, 15.1
+     - F3
+   * - ``cfg_wdata[0]``
+     - ``cfg_clk``
+     - setup, hold
+     - 19.8, 15.2
+     - 3.4, 18.0
+     - F3
+   * - ``cfg_ack``
+     - ``cfg_clk``
+     - clock to output
+     - 259.6
+     - 137.7
+     - F3
+   * - ``cfg_rdata[31]``
+     - ``cfg_clk``
+     - clock to output
+     - 229.2
+     - 123.4
+     - F3
+   * - ``scan_in[0]``
+     - ``clk``
+     - setup, hold
+     - -238.0, 282.8
+     - -151.9, 176.0
+     - F3
+   * - ``scan_out[0]``
+     - ``clk``
+     - clock to output
+     - 612.1
+     - 341.3
+     - F3
+   * - ``scan_in[15]``
+     - ``cfg_clk``
+     - setup, hold
+     - 19.5, 14.7
+     - 3.0, 16.8
+     - F3
+   * - ``scan_out[15]``
+     - ``cfg_clk``
+     - clock to output
+     - 251.2
+     - 134.1
+     - F3
+   * - ``scan_en``
+     - ``clk``
+     - setup, hold
+     - 2,141.5, 302.5
+     - 1,443.1, 182.4
+     - F3
+
+A negative setup time means that the data may arrive after the clock edge at the pin, because the block's clock insertion delays the capturing register. ``scan_en`` reaches every scan flip-flop and clock gate, and its setup exceeds the functional period. It must be held static in mode ``func`` and change only between shift and capture in scan test at 10 ns.
+
+The input pin capacitance in the models includes the 10 fF port load of the constraints that they were written from, about 10.7 fF per input in all.
+
+3.4 Model Accuracy
+------------------
+
+``make check-views`` times each port of section 3.3 twice at each corner, once on the block with its parasitics and once on the model in a wrapper, with the same clocks and drivers and zero external delay. The following table gives the range of the difference, model slack less block slack, by interface (views of run F3). A positive figure means that the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Setup, FF (ps)
+     - Hold, FF (ps)
+   * - Track input (``clk``)
+     - +0.5 to +10.5
+     - +42.1 to +68.4
+     - +3.6 to +7.8
+     - +22.4 to +37.5
+   * - Results (``clk``)
+     - -4.5 to +14.4
+     - +42.8 to +62.4
+     - +0.7 to +10.5
+     - +24.2 to +34.4
+   * - Register port (``cfg_clk``)
+     - -15.3 to -10.3
+     - +22.3 to +45.8
+     - -6.8 to -4.4
+     - +11.9 to +23.7
+   * - Scan, chain 0 (``clk``)
+     - +0.4 to +2.6
+     - +35.3 to +69.3
+     - +3.4 to +3.9
+     - +19.9 to +38.7
+   * - Scan, chain 15 (``cfg_clk``)
+     - -16.0 to -10.3
+     - +22.5 to +42.1
+     - -6.4 to -4.1
+     - +12.1 to +22.0
+
+The check allows 5 ps and fails. Every model carries one clock-to-output arc for each output, which holds the late arrival, while the block's early arrival is shorter, so hold at the block's outputs reads optimistic in the models by up to 69 ps at SS. The hold constraints at the inputs are optimistic by a similar amount. Until the check passes, the chip must time hold at the block's ports flat, with the netlist and parasitics of both instances, or keep at least the hold figures above as margin at every port.
+
+4 Resets
+========
+
+Each reset is asynchronous at its pin and active low. Inside the block it is synchronised to its clock, so the block's logic enters and leaves reset on clock edges. The resets are given in the following table, with the effect of each alone (the interface specification, section 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 70
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``rst_n``
+     - 30 ns (three ``cfg_clk`` periods)
+     - The core enters reset 48 ``clk`` cycles after the synchronised pin falls (about 54 ns) and leaves it 48 cycles after the pin rises. ``track_ready`` and ``result_valid`` fall one cycle before the core enters reset, events open or in flight are discarded, every register returns to its reset value and event numbers start again at 0. The register port acknowledges no access from the moment it sees the core reset until the core has left it, and an access held pending over the reset is then served.
+   * - ``cfg_rst_n``
+     - 30 ns (three ``cfg_clk`` periods)
+     - ``cfg_ack`` falls one cycle before the rest of the register domain, the handshake returns to idle and a pending request is withdrawn. The registers keep their values, except that a write not yet acknowledged takes effect completely or not at all. Beats and result words are not affected.
+
+Both resets may be asserted together, each for at least 30 ns with the pulses overlapping, and the effect is the union of the two. The 30 ns covers both clocks in every mode (27 ``clk`` cycles in ``func``, three in ``shift``). ``test_mode`` at 1 bypasses both synchronisers, so in scan test each reset pin drives its domain's reset directly.
+
+5 Scan
+======
+
+The block has full scan in 16 chains stitched by location, with the ``SDFHx1_ASAP7_75t_L`` scan flip-flop. Only the four flip-flops of the reset synchronisers are left out. The chains are given in the following table (run C3, from the stitching after placement, and unchanged to run F3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+     - Ports
+   * - 0 to 14
+     - ``clk``
+     - 422 (chains 0, 2, 3, 5, 6, 8, 9, 11, 12, 14), 421 (chains 1, 4, 7, 10, 13)
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 15
+     - ``cfg_clk``
+     - 141
+     - ``scan_in[15]``, ``scan_out[15]``
+
+The chains hold 6,466 flip-flops. In mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 100 MHz (10 ns), and the clock gates are open through their test enable. A shift of 422 cycles loads every chain. In mode ``func`` both pins must be held at 0. The scan shift simulation of run SO1 passed through all 16 chains on the final netlist.
+
+6 Power
+=======
+
+The power on the testbench's sustained workload and the static IR drop within the block are given in the following table (sign-off run SO1). The drop is taken with ideal supplies on the 13 M9 straps of each rail, so the chip's own drop adds to it, and the specification's 3% is the block's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the workload
+     - 63.0 mW, 55.0 mW of it in the memories
+     - SO1
+   * - Static IR drop, ``VDD``
+     - 2.70% (18.9 mV)
+     - SO1
+   * - Static IR drop, ``VSS``
+     - 3.29% (23.1 mV) at ``vertex_sum_z``, over the 3% limit
+     - SO1
+
+The memory power counts each macro's Liberty figure and the specification's 1.5 mW per macro, and the power and drop figures are estimates (section 8).
+
+7 Placing Two Instances
+=======================
+
+Both instances are placed in R0 from the one abstract, side by side along x, with the sorter to the north and the formatter to the south of each. The placement is given in the following table. ``make check-views`` places two instances this way on the platform's technology LEF and checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Orientation
+     - R0 for both instances
+   * - Instance pitch along x
+     - 302.4 um, fourteen pitches of the M9 straps
+   * - Channel between the instances
+     - 8.64 um, which holds the second instance's control bus and test wiring to its west pins
+   * - Halo for the chip's standard cells
+     - 2.16 um on every side
+   * - Origin grid
+     - multiples of 0.432 um in x and 2.16 um in y, which keep the site grid and put every pin on a routing track
+
+The pitch is a multiple of 21.6 um, so one chip grid on M9 lands on the straps of both instances. The straps run from y = 2.151 to 71.289 um, 1.6 um wide, every 21.6 um with ``VSS`` from x = 11.84 um and ``VDD`` from x = 14.24 um. The chip's supply must join them on M9, over the pins, because M9 is otherwise blocked in the abstract.
+
+The abstract blocks M1 to M9 over the whole outline. The chip therefore routes no signal over the block, and the block's M8 and M9 carry only its own supply. Signal pins are reached from outside the outline on their own layer.
+
+8 Estimates
+===========
+
+The memories have typical timing views only. Timing derates them by 10% at every corner, and every figure of a path that touches a memory is an estimate. Port paths reach no memory, but the figures below rest on the memories' typical views and are estimates:
+
+* the block's internal setup and hold slack at SS and FF (run SO1),
+* the power on the workload, 55.0 mW of which is memory power from the Liberty views and the specification's 1.5 mW per macro (run SO1),
+* the static IR drop of both rails (run SO1).
+
+9 Not Signed Off
+================
+
+Sign-off run SO1 ended SIGNOFF FAIL on the dirty route of run R3. The open items that concern the chip are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Item
+     - Figure
+     - Run
+   * - Routing, LVS and DRC
+     - 10,566 router violations, 602 shorts, 455 markers beyond a stock block's (84 of them M7 width at the stacked supply vias)
+     - SO1
+   * - Setup at SS
+     - -95.3 ps on 33 endpoints, inside the block
+     - SO1
+   * - Hold at FF and TT
+     - -9.7 ps on 42 endpoints at FF, -1.9 ps on one at TT, scan inputs
+     - SO1
+   * - Slew
+     - 862 pins over 320 ps at SS
+     - SO1
+   * - Static IR drop
+     - ``VSS`` 3.29%
+     - SO1
+   * - Model accuracy
+     - hold-side differences of section 3.4; ``make check-views`` fails
+     - F3
+
+The views have not been used in a chip-level placement, route or timing run. The chip's supply connection on M9 has not been routed against the abstract.
