@@ -509,6 +509,8 @@ Data flows from west to east along the length, through the bands of the followin
 
 The label region is at most a quarter of the outline's length. At 66 x 66 um it offers 4,356 um2, and the label file's estimate of 26,000 cells and 3,000 um2 fills 69% of it. The label region is the main congestion risk and the edge finder's 32 comparators under the north pins are the second. Both are judged on the first placement's congestion map (measured: see runs).
 
+The label file is made up of the cells of the synthesized ``label_file`` instance and the buffers that the clock tree builder adds on its entry clocks. Every synthesized cell must be placed inside the region. The entry clock buffers belong to the clock tree and are placed where the tree needs them, which can be outside the region, although they carry the label file's instance name. The label file's cells are therefore counted from the synthesized netlist and not by name.
+
 16.3 Macros
 -----------
 

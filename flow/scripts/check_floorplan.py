@@ -8,9 +8,18 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import hierarchy
+
+# The synthesized netlist sits in the synth folder beside the database's stage
+# folder unless it is given after the database
+database = sys.argv[1]
+netlist = sys.argv[2] if len(sys.argv) > 2 else os.path.join(
+    os.path.dirname(os.path.dirname(os.path.abspath(database))), "synth", "synth.v")
+
 tech = Tech()
 design = Design(tech)
-design.readDb(sys.argv[1])
+design.readDb(database)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
@@ -36,6 +45,38 @@ def edges(box):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def netlist_cells(path):
+    """Leaf cells of the synthesized netlist under one instance path."""
+    children = {}
+    module = None
+    with open(netlist) as handle:
+        for line in handle:
+            found = hierarchy.MODULE.match(line)
+            if found:
+                module = hierarchy.plain(found.group(1))
+                children[module] = []
+            elif line.strip().startswith("endmodule"):
+                module = None
+            elif module:
+                found = hierarchy.INSTANCE.match(line)
+                if found:
+                    children[module].append((hierarchy.plain(found.group(1)), hierarchy.plain(found.group(2))))
+
+    module = os.environ["DESIGN"]
+    for name in path.split("/"):
+        module = next((kind for kind, child in children.get(module, []) if child == name), None)
+    leaves = set()
+    pending = [(path + "/", module)] if module else []
+    while pending:
+        prefix, module = pending.pop()
+        for kind, name in children[module]:
+            if kind in children:
+                pending.append((prefix + name + "/", kind))
+            else:
+                leaves.add(prefix + name)
+    return leaves
 
 
 def centre_in(inst, area):
@@ -170,13 +211,27 @@ if region is not None and path is not None:
     check(box.yMin() == core.yMin() and box.yMax() == core.yMax(), "label region spans the full core height")
     check(share <= float(os.environ["LABEL_SHARE_MAX"]),
           f"label region {um(length):.2f} um, {share:.1f}% of the core length")
-    prefix = path.getValue() + "/"
     group = block.findGroup("label_file")
     region_insts = group.getInsts() if group else []
     members = set(inst.getName() for inst in region_insts)
-    label_cells = [c for c in cells if c.getName().replace("\\", "").startswith(prefix)]
-    outside = [c.getName() for c in label_cells if c.getName() not in members]
-    check(label_cells and not outside, f"{len(label_cells)} label file cells all in the region")
+
+    # Label file cells come from the synthesized netlist. Buffers that the
+    # tree builder adds on the entry clocks carry the label file's name but
+    # stand where the tree needs them, so a match by name would count them.
+    synthesized = netlist_cells(path.getValue()) if os.path.isfile(netlist) else set()
+    check(synthesized, f"{len(synthesized)} label file cells in {netlist}")
+    label_cells = [c for c in cells if c.getName().replace("\\", "") in synthesized]
+    outside = [c.getName() for c in label_cells if c.getName() not in members or (c.isPlaced() and not (
+        box.xMin() <= (c.getBBox().xMin() + c.getBBox().xMax()) // 2 <= box.xMax()))]
+    check(label_cells and not outside,
+          f"{len(label_cells)} synthesized label file cells all in the region ({len(outside)} outside:"
+          f" {' '.join(outside[:3])})")
+    print(f"      {len(synthesized) - len(label_cells)} synthesized label file cells no longer in the database")
+    prefix = path.getValue() + "/"
+    added = [c for c in cells if c.getName().replace("\\", "").startswith(prefix)
+             and c.getName().replace("\\", "") not in synthesized]
+    print(f"      {len(added)} cells added under the label file's name,"
+          f" {sum(1 for c in added if c.getName() not in members)} of them outside the region")
     strays = [n for n in region_insts if n.isPlaced() and not (
         box.xMin() <= (n.getBBox().xMin() + n.getBBox().xMax()) // 2 <= box.xMax())]
     check(not strays, f"region cells placed inside it ({len(strays)} centres outside)")

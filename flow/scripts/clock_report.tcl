@@ -19,18 +19,25 @@ read_sdc $sdc
 read_spef $::env(FINAL_SPEF)
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, which leaves the registers behind the gates without an arrival
+# in shift mode. The test inputs are freed here, as the gates pass the clock
+# in either state.
 set handle [open $report a]
 puts $handle "\n==== corner $corner, mode $mode ===="
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  puts $handle "test_mode and scan_en left free in this report, so that the gated registers are clocked"
+}
 
 # ============================================================================
 # Latency at the register clock pins
 # ============================================================================
 
 # Each register's latency is taken midway between its early and late
-# arrivals, so that the derates do not count as skew. OpenSTA passes no edge
-# through a clock gate whose test enable is held at 1, so in shift mode the
-# gated registers have no arrival here and are counted apart.
+# arrivals, so that the derates do not count as skew
 set failures 0
+set unclocked_total 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set latencies {}
@@ -47,6 +54,7 @@ foreach clock [all_clocks] {
   }
   if {$unclocked} {
     puts $handle [format "%-8s %5d registers without an arrival in this mode" $name $unclocked]
+    incr unclocked_total $unclocked
   }
   if {![llength $latencies]} {
     continue
@@ -126,6 +134,9 @@ if {[regexp -line {^\s*set_max_transition\s+(\S+)\s+.*-clock_path} $text -> limi
 }
 
 close $handle
+if {$unclocked_total} {
+  error "clock_report: $unclocked_total registers without a clock arrival at $corner in $mode"
+}
 if {$failures} {
   error "clock_report: $failures clock pins over the slew limit at $corner in $mode"
 }
