@@ -26,7 +26,9 @@ The hand-off views are built by ``make views`` into ``build/vertex_grouper/views
    * - ``vertex_grouper.lef``
      - abstract: outline, signal pins, M9 supply pins, obstructions over M1 to M9
    * - ``vertex_grouper_ss.lib``, ``vertex_grouper_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session with that corner alone
+     - max timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), for setup (max) analysis
+   * - ``vertex_grouper_ss_min.lib``, ``vertex_grouper_ff_min.lib``
+     - min timing models at SS and FF, for hold (min) analysis
    * - ``vertex_grouper.v``
      - scan-inserted netlist, without fill, decap and tap cells
    * - ``vertex_grouper_ss.spef``, ``vertex_grouper_ff.spef``
@@ -34,9 +36,9 @@ The hand-off views are built by ``make views`` into ``build/vertex_grouper/views
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the modes ``func`` and ``shift``
    * - ``model_func.sdc``
-     - the ``func`` constraints with no driving cell on the clock ports, from which the timing models are written
+     - the ``func`` constraints with no driving cell on the clock ports and no port delays, from which the timing models are written
 
-``make check-views`` compares the views with the final database. It fails when a LEF pin is off its terminal's edge, layer or place, when the Liberty pins differ from the netlist ports, when a model's port slack differs from the block's own by more than 5 ps, or when two instances placed as in section 7 overlap, leave the site grid or put a pin off its routing track.
+``make check-views`` compares the views with the final database. It fails when a LEF pin is off its terminal's edge, layer or place, when the Liberty pins differ from the netlist ports, when a port's setup slack on the max model or its hold slack on the min model differs from the block's own by more than 5 ps, or when two instances placed as in section 7 overlap, leave the site grid or put a pin off its routing track.
 
 2 Outline and Pins
 ==================
@@ -201,7 +203,7 @@ The clocks are given in the following table. Insertion is the models' clock tree
      - 40.1 to 46.4
      - 3.9, 3.6
 
-Insertion figures are from the models of run F3, skew from the clock report of run SO1. ``clk`` and ``cfg_clk`` are asynchronous to each other inside the block, and the chip needs no timing relation between them. The models expect an ideal clock edge at the pin and contain the insertion in every arc, so the chip's tree balances the block's ``clk`` pin against the chip's own registers with the insertion figure above as the pin's latency.
+Insertion figures are from the models of run F3 at nominal delay, without the derates, and skew is from the clock report of run SO1. ``clk`` and ``cfg_clk`` are asynchronous to each other inside the block, and the chip needs no timing relation between them. The models expect an ideal clock edge at the pin and contain the insertion in every arc, so the chip's tree balances the block's ``clk`` pin against the chip's own registers with the insertion figure above as the pin's latency.
 
 3.2 Port Budgets
 ----------------
@@ -235,14 +237,23 @@ The specification gives the time allowed outside the block at each port, counted
 
 The minimum delays are 0. Inputs are assumed driven by ``BUFx4_ASAP7_75t_L``, and outputs drive 10 fF.
 
-3.3 Model Figures
+3.3 Timing Models
 -----------------
 
-The Liberty models give the figures in the following table, for one input and one output of each interface. Setup and hold are relative to the clock edge at the block's pin, the larger of rise and fall. Clock to output is read at 10 fF, the larger of rise and fall.
+Each corner has two models of the block, written in one session with that corner alone. The chip reads the max model for setup (max) analysis and the min model for hold (min) analysis, as a min and max library pair (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``). Both models carry the same setup and hold constraints. They differ only in clock to output, which is the late arrival in the max model and the early arrival in the min model.
+
+Every constraint and clock-to-output value is timed on the block with its parasitics and the derates of the ``func`` constraints (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the memories), with an ideal clock edge at the pin and no clock uncertainty. Setup and hold are counted from the data at the block's pin and leave out the driver of the constraints (``BUFx4_ASAP7_75t_L``), whose delay the chip times into the pin itself. The clock-to-output tables hold the timed arrival at the 10 fF load of the constraints and follow the output buffer's own table at other loads. The model writer of OpenSTA is used only for the arcs and table shapes, because it sets the derates aside and keeps only the late clock to output.
+
+The reset pins ``rst_n`` and ``cfg_rst_n`` are asynchronous. Their setup arcs are the model writer's nominal values, without hold arcs, and they must be handled as in section 4.
+
+3.4 Model Figures
+-----------------
+
+The models give the figures in the following table, for one input and one output of each interface. Setup and hold are relative to the clock edge at the block's pin, the larger of rise and fall. Clock to output is read at 10 fF, the larger of rise and fall in the max model and the smaller in the min model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 18 18 18 14
+   :widths: 20 12 20 17 17 14
 
    * - Port
      - Clock
@@ -253,96 +264,96 @@ The Liberty models give the figures in the following table, for one input and on
    * - ``track_valid``
      - ``clk``
      - setup, hold
-     - -168.9, 203.5
-     - -122.3, 145.5
+     - -157.6, 244.7
+     - -115.0, 168.8
      - F3
    * - ``track_data[95]``
      - ``clk``
      - setup, hold
-     - -170.9, 210.3
-     - -127.0, 151.7
+     - -162.7, 248.8
+     - -121.2, 173.7
      - F3
    * - ``track_ready``
      - ``clk``
-     - clock to output
-     - 582.1
-     - 335.3
+     - clock to output, max and min
+     - 583.0, 503.1
+     - 339.1, 296.9
      - F3
    * - ``result_ready``
      - ``clk``
      - setup, hold
-     - 90.9, 232.2
-     - 26.3, 154.5
+     - 103.8, 274.4
+     - 35.7, 178.8
      - F3
    * - ``result_data[0]``
      - ``clk``
-     - clock to output
-     - 474.3
-     - 274.9
+     - clock to output, max and min
+     - 470.5, 401.5
+     - 275.9, 239.9
      - F3
    * - ``cfg_req``
      - ``cfg_clk``
      - setup, hold
-     - 24.9, 10.6
-     - 6.3, 15.1
+     - 13.6, 32.1
+     - 1.3, 26.7
      - F3
    * - ``cfg_wdata[0]``
      - ``cfg_clk``
      - setup, hold
-     - 19.8, 15.2
-     - 3.4, 18.0
+     - 8.0, 36.8
+     - -1.8, 29.7
      - F3
    * - ``cfg_ack``
      - ``cfg_clk``
-     - clock to output
-     - 259.6
-     - 137.7
+     - clock to output, max and min
+     - 245.9, 203.4
+     - 132.2, 113.6
      - F3
    * - ``cfg_rdata[31]``
      - ``cfg_clk``
-     - clock to output
-     - 229.2
-     - 123.4
+     - clock to output, max and min
+     - 214.3, 177.4
+     - 117.3, 100.3
      - F3
    * - ``scan_in[0]``
      - ``clk``
      - setup, hold
-     - -238.0, 282.8
-     - -151.9, 176.0
+     - -236.5, 317.4
+     - -149.3, 195.6
      - F3
    * - ``scan_out[0]``
      - ``clk``
-     - clock to output
-     - 612.1
-     - 341.3
+     - clock to output, max and min
+     - 614.1, 524.7
+     - 345.8, 302.3
      - F3
    * - ``scan_in[15]``
      - ``cfg_clk``
      - setup, hold
-     - 19.5, 14.7
-     - 3.0, 16.8
+     - 8.2, 36.3
+     - -1.7, 28.5
      - F3
    * - ``scan_out[15]``
      - ``cfg_clk``
-     - clock to output
-     - 251.2
-     - 134.1
+     - clock to output, max and min
+     - 236.7, 202.0
+     - 128.4, 111.5
      - F3
    * - ``scan_en``
      - ``clk``
      - setup, hold
-     - 2,141.5, 302.5
-     - 1,443.1, 182.4
+     - 2,255.9, 341.5
+     - 1,521.0, 205.8
      - F3
 
 A negative setup time means that the data may arrive after the clock edge at the pin, because the block's clock insertion delays the capturing register. ``scan_en`` reaches every scan flip-flop and clock gate, and its setup exceeds the functional period. It must be held static in mode ``func`` and change only between shift and capture in scan test at 10 ns.
 
 The input pin capacitance in the models includes the 10 fF port load of the constraints that they were written from, about 10.7 fF per input in all.
 
-3.4 Model Accuracy
+3.5 Model Accuracy
 ------------------
 
-``make check-views`` times each port of section 3.3 twice at each corner, once on the block with its parasitics and once on the model in a wrapper, with the same clocks and drivers and zero external delay. The following table gives the range of the difference, model slack less block slack, by interface (views of run F3). A positive figure means that the model is optimistic.
+``make check-views`` times each port of section 3.4 twice at each corner, once on the block with its parasitics and derates, and once on the models in a wrapper that reads the max model for max and the min model for min analysis, with the same clocks and drivers and zero external delay. The setup slack is compared on the max model and the hold slack on the min model. The following table gives the range of the difference, model slack less block slack, by interface (views of run F3). A positive figure means that the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -354,32 +365,32 @@ The input pin capacitance in the models includes the 10 fF port load of the cons
      - Setup, FF (ps)
      - Hold, FF (ps)
    * - Track input (``clk``)
-     - +0.5 to +10.5
-     - +42.1 to +68.4
-     - +3.6 to +7.8
-     - +22.4 to +37.5
+     - 0.0 to +0.8
+     - 0.0 to +0.9
+     - 0.0 to +0.5
+     - 0.0 to +0.4
    * - Results (``clk``)
-     - -4.5 to +14.4
-     - +42.8 to +62.4
-     - +0.7 to +10.5
-     - +24.2 to +34.4
+     - 0.0 to +1.6
+     - 0.0 to +0.5
+     - 0.0 to +1.1
+     - 0.0
    * - Register port (``cfg_clk``)
-     - -15.3 to -10.3
-     - +22.3 to +45.8
-     - -6.8 to -4.4
-     - +11.9 to +23.7
+     - 0.0 to +1.0
+     - 0.0 to +0.8
+     - 0.0 to +0.6
+     - 0.0 to +0.4
    * - Scan, chain 0 (``clk``)
-     - +0.4 to +2.6
-     - +35.3 to +69.3
-     - +3.4 to +3.9
-     - +19.9 to +38.7
+     - 0.0 to +1.1
+     - 0.0 to +0.7
+     - 0.0 to +0.7
+     - 0.0 to +0.3
    * - Scan, chain 15 (``cfg_clk``)
-     - -16.0 to -10.3
-     - +22.5 to +42.1
-     - -6.4 to -4.1
-     - +12.1 to +22.0
+     - 0.0 to +1.0
+     - 0.0 to +0.8
+     - 0.0 to +0.6
+     - 0.0 to +0.3
 
-The check allows 5 ps and fails. Every model carries one clock-to-output arc for each output, which holds the late arrival, while the block's early arrival is shorter, so hold at the block's outputs reads optimistic in the models by up to 69 ps at SS. The hold constraints at the inputs are optimistic by a similar amount. Until the check passes, the chip must time hold at the block's ports flat, with the netlist and parasitics of both instances, or keep at least the hold figures above as margin at every port.
+The check allows 5 ps and passes. The outputs agree exactly. At the inputs the models read up to 1.6 ps optimistic, because the block's session derates the driver in front of the pin and the model's session does not.
 
 4 Resets
 ========
@@ -512,8 +523,5 @@ Sign-off run SO1 ended SIGNOFF FAIL on the dirty route of run R3. The open items
    * - Static IR drop
      - ``VSS`` 3.29%
      - SO1
-   * - Model accuracy
-     - hold-side differences of section 3.4; ``make check-views`` fails
-     - F3
 
 The views have not been used in a chip-level placement, route or timing run. The chip's supply connection on M9 has not been routed against the abstract.

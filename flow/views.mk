@@ -6,7 +6,8 @@ VIEWS_DIR  ?= $(BUILD)/views
 FINAL_DIR  := $(BUILD)/final
 FINAL_SPEF := $(FINAL_DIR)/final.spef
 
-VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).v \
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ss_min.lib \
+              $(DESIGN)_ff.lib $(DESIGN)_ff_min.lib $(DESIGN).v \
               $(DESIGN)_ss.spef $(DESIGN)_ff.spef func.sdc shift.sdc
 VIEWS      := $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
@@ -55,25 +56,31 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_ODB) flow/scripts/views_lef.tcl
 
 # write_timing_model adds the clock port's driving cell to every arc, so the
 # models are written from a copy of the functional constraints that drives
-# only the data inputs
+# only the data inputs. The port delays are left out, because the model
+# session times every port from its clock's edge itself.
 MODEL_SDC := $(VIEWS_DIR)/model_func.sdc
 
 $(MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/ s/\[all_inputs\]$$/[all_inputs -no_clocks]/' $< > $@.tmp
+	sed -e '/^set_driving_cell/ s/\[all_inputs\]$$/[all_inputs -no_clocks]/' \
+	    -e '/^set_\(input\|output\)_delay /d' $< > $@.tmp
 	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@.tmp
+	! grep -q '^set_\(input\|output\)_delay ' $@.tmp
 	mv $@.tmp $@
 
 views_libs_ss := $(SS_LIBS) $(MACRO_LIBS)
 views_libs_ff := $(FF_LIBS) $(MACRO_LIBS)
 
-# write_timing_model ends the cell's area line without the semicolon that
-# the Liberty syntax asks for
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_ODB) $(MODEL_SDC) flow/scripts/views_liberty.tcl
-	FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEWS_SDC=$(MODEL_SDC) VIEWS_CORNER=$* \
-	VIEWS_LIBS="$(views_libs_$*)" VIEWS_LIB=$@ \
-	  $(OPENROAD) -log $(VIEWS_DIR)/liberty_$*.log flow/scripts/views_liberty.tcl
-	sed -i 's/^\(    area : [0-9.]*\) *$$/\1;/' $@
+# Each session writes the corner's max view (setup) and min view (hold)
+define liberty_views
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib $(VIEWS_DIR)/$(DESIGN)_$(1)_min.lib &: $(FINAL_ODB) $(MODEL_SDC) \
+    flow/scripts/views_liberty.tcl
+	FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEWS_SDC=$(MODEL_SDC) VIEWS_CORNER=$(1) \
+	VIEWS_LIBS="$(views_libs_$(1))" VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN)_$(1).lib \
+	VIEWS_MIN_LIB=$(VIEWS_DIR)/$(DESIGN)_$(1)_min.lib \
+	  $(OPENROAD) -log $(VIEWS_DIR)/liberty_$(1).log flow/scripts/views_liberty.tcl
+endef
+$(foreach corner,ss ff,$(eval $(call liberty_views,$(corner))))
 
 # ============================================================================
 # Check

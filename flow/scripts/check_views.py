@@ -40,7 +40,8 @@ def nm(value):
 
 files = {
     "gds": f"{design}.gds", "lef": f"{design}.lef", "netlist": f"{design}.v",
-    "lib_ss": f"{design}_ss.lib", "lib_ff": f"{design}_ff.lib",
+    "lib_ss": f"{design}_ss.lib", "lib_ss_min": f"{design}_ss_min.lib",
+    "lib_ff": f"{design}_ff.lib", "lib_ff_min": f"{design}_ff_min.lib",
     "spef_ss": f"{design}_ss.spef", "spef_ff": f"{design}_ff.spef",
     "sdc_func": "func.sdc", "sdc_shift": "shift.sdc",
 }
@@ -240,18 +241,19 @@ def netlist_ports(path):
 ports = netlist_ports(paths["netlist"])
 check(len(ports) == len(terminals) - 2, f"netlist has {len(ports)} ports, the database {len(terminals) - 2} signal terminals")
 nominal = {"ss": ("0.63", "100"), "ff": ("0.77", "0")}
-for corner in ("ss", "ff"):
-    library, pins = liberty_pins(read_liberty(paths[f"lib_{corner}"]))
-    check(library["name"] == f"{design}_{corner}", f"{corner} library named {library['name']}")
+for view in ("ss", "ss_min", "ff", "ff_min"):
+    corner = view[:2]
+    library, pins = liberty_pins(read_liberty(paths[f"lib_{view}"]))
+    check(library["name"] == f"{design}_{view}", f"{view} library named {library['name']}")
     voltage = library["attributes"].get("nom_voltage")
     temperature = library["attributes"].get("nom_temperature")
     check(float(voltage) == float(nominal[corner][0]) and float(temperature) == float(nominal[corner][1]),
-          f"{corner} library at {voltage} V, {temperature} C")
+          f"{view} library at {voltage} V, {temperature} C")
     supplies = {name for name, term in terminals.items() if term["use"] != "SIGNAL"}
-    check(supplies <= set(pins), f"{corner} Liberty lists the supplies {sorted(supplies)}")
+    check(supplies <= set(pins), f"{view} Liberty lists the supplies {sorted(supplies)}")
     signals = {name: direction for name, direction in pins.items() if name not in supplies}
     differ = sorted(set(signals.items()) ^ set(ports.items()))
-    check(not differ, f"{corner} Liberty pins equal the netlist's ports ({len(signals)}; differing: {differ[:4]})")
+    check(not differ, f"{view} Liberty pins equal the netlist's ports ({len(signals)}; differing: {differ[:4]})")
 
 # ============================================================================
 # Port timing of the models against the block with its parasitics
@@ -284,6 +286,7 @@ def slacks(corner, mode):
     libs = os.environ[f"{corner.upper()}_LIBS"].split() + os.environ["MACRO_LIBS"].split()
     env = dict(os.environ, CHECK_MODE=mode, CHECK_LIBS=" ".join(libs), CHECK_PORTS=" ".join(timed_ports),
                FINAL_ODB=final_odb, CHECK_SPEF=paths[f"spef_{corner}"], CHECK_MODEL=paths[f"lib_{corner}"],
+               CHECK_MIN_MODEL=paths[f"lib_{corner}_min"],
                CHECK_WRAPPER=wrapper, CHECK_TOP="views_top")
     if mode == "block":
         command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, timing_script]

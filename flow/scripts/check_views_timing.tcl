@@ -15,7 +15,9 @@ if {$mode eq "block"} {
   read_db   $::env(FINAL_ODB)
   read_spef $::env(CHECK_SPEF)
 } else {
-  read_liberty $::env(CHECK_MODEL)
+  # Max model for setup, min model for hold, as the chip reads them
+  read_liberty -max $::env(CHECK_MODEL)
+  read_liberty -min $::env(CHECK_MIN_MODEL)
   read_verilog $::env(CHECK_WRAPPER)
   link_design  $::env(CHECK_TOP)
 }
