@@ -549,7 +549,49 @@ The pin edges are given in the following table.
 16.5 Power Grid and Routing
 ---------------------------
 
-Signals route on M2 to M7. The grid has followpins on M1 and M2 along the rows, straps on M5 and M6, and straps on M8 and M9, which carry only power. The block's supply pins are the M9 straps. The macros' M4 supply pins join the M5 straps over them. The static IR drop must stay within 3% of the supply on each rail, with 1.5 mW assumed for each macro (measured: see runs).
+Signals route on M2 to M7. The grid has followpins on M1 and M2 along the rows, straps on M5, M6 and M7, and a mesh on M8 and M9, which carry only power. The layers are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Layer
+     - Width (um)
+     - Pair pitch (um)
+     - Direction
+     - Joined to
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rows
+     - each other and M5
+   * - M5
+     - 0.12
+     - 5.4 (2.16 over macros)
+     - north-south
+     - M6; the macros' M4 pins
+   * - M6
+     - 0.288
+     - 5.4
+     - east-west
+     - M7
+   * - M7
+     - 0.288
+     - 21.6 (4.0 over macros)
+     - north-south
+     - M8
+   * - M8
+     - 1.6
+     - 5.4
+     - east-west
+     - M9
+   * - M9
+     - 1.6
+     - 10.8
+     - north-south
+     - block pins
+
+Every connection steps one layer at a time, since vias stacked from M6 to M9 leave M7 landings wider than the M7 width rule allows. M7 straps are 0.288 um wide, so that the kit's V6 bars are exactly as wide as the strap. The block's supply pins are the M9 straps. The macros draw most of the block's current through their M4 supply pins, so their own M5 and M7 straps give them a denser path up to M8. The static IR drop must stay within 3% of the supply on each rail, with 1.5 mW assumed for each macro (measured: see runs).
 
 17 Derived Sizes and Margins
 ============================
