@@ -191,9 +191,11 @@ $(ROUTE_ODB): $(BUILD)/route/inputs.sha
 # Repair on the extracted route, then the touched nets routed again
 $(BUILD)/eco/inputs.sha: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/eco.tcl -- $(BACKEND_VARS) $(ROUTE_ITERATIONS)
+	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	  -- $(BACKEND_VARS) $(ROUTE_ITERATIONS)
 
 $(ECO_ODB): $(BUILD)/eco/inputs.sha
+	EXTRACT_ODB=$(ROUTE_ODB) EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) -log $(@D)/extract.log flow/scripts/extract.tcl
 	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/scripts/eco.tcl
 
 $(BUILD)/final/inputs.sha: $(ECO_ODB) FORCE

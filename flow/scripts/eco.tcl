@@ -19,15 +19,11 @@ set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-$::env(MAX_SIGNAL_LAYER) 0.15
 
 set block [ord::get_db_block]
-set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-define_process_corner -ext_model_index 0 X
 
-proc extract_and_read {spef} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
+# The route is extracted in a session of its own (extract.tcl), because
+# extraction drops the router's patches from the database it runs on
+foreach corner {ss ff} {
+  read_spef -corner $corner [file join $::env(STAGE_DIR) route.spef]
 }
 
 # Pins of each net and the place and size of each cell, to find what repair
@@ -55,7 +51,6 @@ proc layout_state {} {
   return $state
 }
 
-extract_and_read [file join $::env(STAGE_DIR) route.spef]
 report_corner_slack "eco before repair"
 set report [file join $::env(STAGE_DIR) eco.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
@@ -147,11 +142,9 @@ check_supplies
 # Reports
 # ============================================================================
 
-extract_and_read [file join $::env(STAGE_DIR) eco.spef]
-report_corner_slack "eco after repair"
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} >> $report
-report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} >> $report
-report_design_area
-
 write_db [file join $::env(STAGE_DIR) eco.odb]
+
+# Placement estimates for the new nets only; the final stage extracts all
+report_corner_slack "eco after repair, extracted route with new nets estimated"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
