@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. Run SO1's timing is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1 and F5 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -129,6 +129,76 @@ core. A dash means that the stage does not give the figure.
      - \-
      - 10,566
      - 8,347 (60% with macros)
+   * - R4
+     - caecaf2
+     - 192
+     - global route (derating only, on C3); detailed route stopped in pass 2
+     - -52.3
+     - -368.3
+     - +11.3 / +2.5
+     - 0
+     - 5,882 after pass 1
+     - \-
+   * - P4
+     - caecaf2
+     - 192
+     - detailed placement, new grid and padding (4 threads)
+     - +0.4
+     - 0
+     - \-
+     - 0
+     - \-
+     - 10,850 (57%)
+   * - C4
+     - caecaf2
+     - 192
+     - clock tree, repair (4 threads)
+     - +1.8
+     - 0
+     - +14.2 / +5.3
+     - \-
+     - \-
+     - 11,441 (60%)
+   * - P5
+     - 78c5998
+     - 192
+     - detailed placement (SO2, clean clone)
+     - +0.4
+     - 0
+     - \-
+     - 0
+     - \-
+     - 10,850 (57%)
+   * - C5
+     - 78c5998
+     - 192
+     - clock tree, repair (SO2)
+     - +1.8
+     - 0
+     - +14.2 / +5.3
+     - \-
+     - \-
+     - 11,441 (60%)
+   * - R6
+     - 78c5998
+     - 192
+     - global route, repair; full detailed route (SO2)
+     - -38.5
+     - -170.4
+     - +14.9 / +4.0
+     - 0
+     - 0
+     - \-
+   * - F5
+     - 9351f48
+     - 192
+     - final on R6 without the ECO; signoff layout, timing and deck checks (extracted)
+     - -127.2
+     - -1,893
+     - +8.4 / -2.2
+     - \-
+     - 0
+     - 8,349 (60% with macros)
 
 2 Records
 =========
@@ -141,3 +211,6 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``bench.rst``: B1, the testbench and mutants at depth 192, with the two surviving mutants.
 - ``first_full_pass.rst``: P3, C3, R3, F3 and SO1, the widened label region, the dirty route, the whole
   signoff run with each failing check, and the own checks on the final layout.
+- ``closure.rst``: R4, P4, C4 and SO2 (P5, C5, R6, the ECO stage E2) and F5, the per-layer derating and cell
+  padding that gave a clean route, the new grid, hold with the test inputs free, and the setup and slew misses
+  that remain.
