@@ -40,6 +40,10 @@ on CPUs 0 to 7 unless the table says otherwise.
      - 9351f48
      - final stage on R6's route database without the ECO (the ECO stage's output replaced by R6's route), and
        a signoff run of the layout, timing and deck checks on it (``--only``, not recorded)
+   * - R7
+     - 9bf74bc
+     - route stage with slew repair at global route, on C5's tree database, 6 threads on CPUs 8 to 13;
+       stopped before detailed routing
 
 2 Routing
 =========
@@ -184,7 +188,14 @@ the route stage repairs timing but not slew after global routing.
 
 The fixes that follow, in order, are: slew repair at global route ahead of the timing repair; the port gate of
 the label file clocked from its own earlier tap instead of behind the delay buffers (its merge stage had
-+47 ps after placement, and the read stage loses 59 ps to the tree); and then the ECO stage on the clean route.
++47 ps after placement, and the read stage loses 59 ps to the tree, so the move must be shared between the two
+stages); and then the ECO stage on the clean route.
+
+The first of these is in the route stage from commit 9bf74bc. Run R7 repeated R6's global route from C5's
+tree database with it, on 6 threads, and was stopped before detailed routing. The repair buffered 77 nets with
+138 buffers and resized 12 cells, and the repaired global route reads -36.0 ps setup at SS (against -38.5 ps)
+with hold +15.2 and +1.9 ps at SS and FF. The global-route estimate sees far fewer slew misses than the
+extraction of the routed layout did, so the extracted slew of that change is not known yet.
 
 5 ECO Stage
 ===========

@@ -199,6 +199,16 @@ core. A dash means that the stage does not give the figure.
      - \-
      - 0
      - 8,349 (60% with macros)
+   * - R7
+     - 9bf74bc
+     - 192
+     - global route with slew repair, on C5 (6 threads); stopped before detailed routing
+     - -36.0
+     - -124.2
+     - +15.2 / +1.9
+     - 0
+     - \-
+     - \-
 
 2 Records
 =========
@@ -211,6 +221,6 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``bench.rst``: B1, the testbench and mutants at depth 192, with the two surviving mutants.
 - ``first_full_pass.rst``: P3, C3, R3, F3 and SO1, the widened label region, the dirty route, the whole
   signoff run with each failing check, and the own checks on the final layout.
-- ``closure.rst``: R4, P4, C4 and SO2 (P5, C5, R6, the ECO stage E2) and F5, the per-layer derating and cell
+- ``closure.rst``: R4, P4, C4 and SO2 (P5, C5, R6, the ECO stage E2) F5 and R7, the per-layer derating and cell
   padding that gave a clean route, the new grid, hold with the test inputs free, and the setup and slew misses
   that remain.
