@@ -56,13 +56,8 @@ check_overflow $congestion "global routing"
 estimate_parasitics -global_routing
 report_corner_slack "global route"
 
-# Global wires time worse than the placement estimate, so slew, setup and
-# hold are repaired once more on them, and the moved cells routed again.
-# Without the slew repair, 1,127 pins missed the limit at SS (run F5).
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-
+# Global wires time worse than the placement estimate, so setup and hold are
+# repaired once more on them, and the moved cells routed again
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_hold_with_test_inputs_free $hold_margin_ps
