@@ -48,6 +48,9 @@ export POWER_LAYERS     := M8 M9
 # Placement settings
 export PLACE_DENSITY    := 0.68
 export CELL_PAD_SITES   := 1
+
+# Clock advance of the label file's port gate, off at 0
+export PORT_GATE_ADVANCE_PS ?= 0
 export SETUP_MARGIN_PS  := 0
 
 .PHONY: all synth floorplan global_place place congestion cts route eco final signoff \
@@ -171,7 +174,7 @@ CTS_INPUTS := $(PLACE_ODB) $(SYNTH_V) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/hi
 
 $(BUILD)/cts/inputs.sha: $(PLACE_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(CTS_INPUTS) -- $(BACKEND_VARS) $(SCAN_CELL)
+	@$(STAMP) $@ $(CTS_INPUTS) -- $(BACKEND_VARS) $(SCAN_CELL) $(PORT_GATE_ADVANCE_PS)
 
 $(CTS_ODB): $(BUILD)/cts/inputs.sha
 	$(PYROAD) flow/scripts/scan_stitch.py $(PLACE_ODB) $(@D)/scan.odb $(SYNTH_V) $(SCAN_CHAINS) \

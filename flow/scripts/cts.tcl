@@ -184,6 +184,46 @@ dict for {inst tap} $taps {
           [$inst getName] [$net getName] $gap $stages $memory_arrival]
 }
 
+# The label file's port gate launches the read addresses, and the tree put it
+# behind delay buffers, so that the read stage lost about 60 ps of skew to the
+# lanes' capture (run F5). With PORT_GATE_ADVANCE_PS set, it is fed from an
+# earlier ungated tree net, by an advance that shares the gain between the
+# read and merge stages. It is off by default until a whole run has judged it.
+if {$::env(PORT_GATE_ADVANCE_PS) > 0} {
+  set port_gate [$block findInst group/u_label_file/u_port_gate/u_icg]
+  set port_pin  [get_pins group/u_label_file/u_port_gate/u_icg/CLK]
+  set port_now  [get_property $port_pin arrival_max_rise]
+  set port_goal [expr {$port_now - $::env(PORT_GATE_ADVANCE_PS)}]
+  lassign [$port_gate getLocation] gate_x gate_y
+  set choices {}
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source  [$iterm getInst]
+        lassign [$source getLocation] x y
+        set gap     [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+        set arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
+        set predicted [expr {$arrival + 30.0 + $gap}]
+        lappend choices [list [expr {abs($predicted - $port_goal)}] $net $gap $predicted]
+      }
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $choices] 0] miss tap_net tap_gap predicted
+  set port_driver [odb::dbInst_create $block $memory_driver clkbuf_label_port_gate]
+  set port_net    [odb::dbNet_create $block clknet_label_port_gate]
+  $port_net setSigType CLOCK
+  set clk_iterm [$port_gate findITerm CLK]
+  $clk_iterm disconnect
+  $clk_iterm connect $port_net
+  [$port_driver findITerm A] connect $tap_net
+  [$port_driver findITerm Y] connect $port_net
+  $port_driver setLocation [expr {$gate_x - 2 * $dbu}] $gate_y
+  $port_driver setPlacementStatus PLACED
+  estimate_parasitics -placement
+  puts [format "cts: label port gate fed from %s %.1f um away, clock %.1f ps against %.1f ps (goal %.1f)" \
+          [$tap_net getName] $tap_gap [get_property $port_pin arrival_max_rise] $port_now $port_goal]
+}
+
 join_label_region
 detailed_placement
 estimate_parasitics -placement
