@@ -34,8 +34,9 @@ on CPUs 0 to 7 unless the table says otherwise.
        folder: stages P5, C5 and R6 completed; its ECO stage was stopped (section 5)
    * - E2
      - 9351f48
-     - the same build folder continued with ``make signoff`` after the ECO fix; the stages up to the route were
-       kept, since their inputs had not changed
+     - the same build folder continued with ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record``
+       after the ECO fix: the stages up to the route were kept, since their inputs had not changed, and the ECO,
+       final stage, own checks and the whole signoff run (SO2's result, ``runs/signoff.csv``) followed
    * - F5
      - 9351f48
      - final stage on R6's route database without the ECO (the ECO stage's output replaced by R6's route), and
@@ -44,6 +45,11 @@ on CPUs 0 to 7 unless the table says otherwise.
      - 9bf74bc
      - route stage with slew repair at global route, on C5's tree database, 6 threads on CPUs 8 to 13;
        stopped before detailed routing
+   * - C8, R8
+     - 9bf74bc
+     - the tree stage on C5's scan database with the label file's port gate clocked 50 ps earlier (the option
+       of commit a6c7185), then the route stage of R7; R8 stopped in legalisation after the global route
+       (DPL-0036), and again with the slew buffers joined to the label group by name (DPL-0017)
 
 2 Routing
 =========
@@ -211,9 +217,41 @@ its own (commit 9351f48). In run E2 the repair gave:
   to a faster threshold, 5 buffers);
 * hold: 16 endpoints repaired with the test inputs free.
 
-Its detailed route then rerouted 570 touched nets, but the first pass ended with 9,855 markers, so the
-stage costs another full convergence of the router. Run E2 was still routing when this record was written.
-A repair that moves fewer cells, or slew and timing repair ahead of the main route, is needed.
+Its detailed route then rerouted 570 touched nets. The first pass ended with 9,855 markers and the next
+ones with 1,602, 1,385, 31, 11 and 0, so the stage cost another convergence of the router: 1 hour 36 minutes
+(5,750 s, 24.8 GB) in all. On the extracted result, whole signoff run SO2 gives the figures of the following
+table against F5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - F5 (route, no ECO)
+     - SO2 (after the ECO)
+   * - Setup at SS
+     - -127.2 ps, 44 endpoints, TNS -1.89 ns
+     - -106.4 ps, 20 endpoints, TNS -0.38 ns
+   * - Hold, worst of all corners and modes
+     - -2.2 ps at FF
+     - +0.67 ps
+   * - Pins over the slew limit at SS
+     - 1,127 (worst 569 ps)
+     - 134 (worst 642 ps)
+   * - Router markers, lvs, drc, ir
+     - 0, clean, clean, 0.92%
+     - 0, clean, clean, 0.92%
+
+The setup repair's own estimate (+0.4 ps) was far from the extracted -106.4 ps, since the new nets were
+timed without parasitics. The remaining slew misses lie on the write decoders' long nets in the label file.
+The ECO's repair of those did not hold after the reroute, and a slew repair at global route (run R7) could not
+always be legalised inside the label fence (run R8), so it was taken out of the route stage again (commit
+7caa944).
+
+Run C8 tried the port gate's earlier clock of section 4. Its tree fed the gate from a net 18 um away, with the
+clock at 246.3 ps against 314.1 ps at SS, and the global route before repair read -61.0 ps setup against
+-104.3 ps in R6, with hold at -9.3 and -11.1 ps at SS and FF before repair. Its route stopped in legalisation
+(above), so the option stays off by default (``PORT_GATE_ADVANCE_PS``).
 
 6 Floorplan Check and Clock Report
 ==================================
@@ -265,7 +303,11 @@ second routing the build does not fit well inside one session.
 8 Not Checked
 =============
 
-No signoff run of this pass is whole or recorded: F5 ran the layout, timing and deck checks only, on a layout
-without the ECO. The drc result of F5 and the ECO's result are given in ``runs/runs.rst`` only where their runs
-finished. The views were not rebuilt from this pass's layout, and the integration datasheet still holds run
-F3's figures.
+Run SO2's whole signoff run ended SIGNOFF FAIL with 21 checks passed, slack and electrical open, and
+routing, lvs, drc and ir failing only on the clone's pending rows, which no longer had a fault under them and
+are removed here. Its lock check was not applicable, since the clone lay outside the project's folder. SO2 is
+not one uninterrupted build: it was stopped at the ECO stage for the fix of section 5 and resumed. The own
+checks passed on its final layout (clock report, scan shift of all 16 chains, four-state simulation and the
+floorplan check). F5's signoff run covered the layout, timing and deck checks only. The port gate option was
+judged at global route only. The views were not rebuilt from this pass's layout, and the integration datasheet
+still holds run F3's figures.

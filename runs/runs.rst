@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1 and F5 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5 and SO2 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -209,6 +209,46 @@ core. A dash means that the stage does not give the figure.
      - 0
      - \-
      - \-
+   * - C8
+     - 9bf74bc
+     - 192
+     - clock tree with the port gate 50 ps earlier, repair (6 threads)
+     - +2.3
+     - 0
+     - +14.2 / +5.3
+     - \-
+     - \-
+     - \-
+   * - R8
+     - 9bf74bc
+     - 192
+     - global route (before repair); stopped in legalisation after the slew repair
+     - -61.0
+     - -3,789
+     - -9.3 / -11.1
+     - 0
+     - \-
+     - \-
+   * - E2
+     - 9351f48
+     - 192
+     - ECO on R6: slew, setup and hold repair, reroute of 570 nets
+     - +0.4 (estimate)
+     - 0
+     - +12.9 / +5.1
+     - \-
+     - 0
+     - \-
+   * - SO2
+     - 9351f48
+     - 192
+     - final after E2, GDS, whole signoff run (extracted), recorded
+     - -106.4
+     - -381
+     - +0.7 (worst corner)
+     - \-
+     - 0
+     - 8,370 (60% with macros)
 
 2 Records
 =========
@@ -221,6 +261,6 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``bench.rst``: B1, the testbench and mutants at depth 192, with the two surviving mutants.
 - ``first_full_pass.rst``: P3, C3, R3, F3 and SO1, the widened label region, the dirty route, the whole
   signoff run with each failing check, and the own checks on the final layout.
-- ``closure.rst``: R4, P4, C4 and SO2 (P5, C5, R6, the ECO stage E2) F5 and R7, the per-layer derating and cell
+- ``closure.rst``: R4, P4, C4 and SO2 (P5, C5, R6, the ECO stage E2) F5, R7, C8, R8 and the whole signoff run of SO2, the per-layer derating and cell
   padding that gave a clean route, the new grid, hold with the test inputs free, and the setup and slew misses
   that remain.

@@ -15,16 +15,15 @@ back-to-back pairs on the south edge, and the track buffers and accumulators are
 ## Targets and measured results
 
 The table below compares the specification's targets with the latest measured figure. Each figure names the
-commit and the run (see `runs/runs.rst`) that produced it. The design is **not signed off**: run F5, the
-layout, timing and deck checks of signoff on the clean route, passes routing, lvs, drc, ir, power, clocks,
-placement, grid and macros, and misses setup and slew (listed in `signoff/pending`). The last whole signoff
-run in both modes is still SO1 (commit 87e8357), on the earlier dirty route.
+commit and the run (see `runs/runs.rst`) that produced it. The design is **not signed off**. The whole signoff run SO2 (`make signoff` from a fresh clone at
+78c5998, resumed at the ECO stage at 9351f48, recorded in `runs/signoff.csv`) ended SIGNOFF FAIL with setup
+and slew open (listed in `signoff/pending`).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.111 ns, WNS >= 0 | -127.2 ps (44 endpoints, TNS -1.89 ns) on the extracted clean route; +1.8 ps after the clock tree; -38.5 ps after global route and repair | 9351f48 F5; 78c5998 C5, R6 |
-| Hold at SS, TT and FF | >= 0 | -2.2 ps at FF on `scan_in[0]` (1 endpoint), others met | 9351f48 F5 |
-| Slew at SS | at most 320 ps | 1,127 pins over, worst 569 ps (write decoders) | 9351f48 F5 |
+| Core clock, setup at SS with OCV | 1.111 ns, WNS >= 0 | -106.4 ps (20 endpoints, TNS -0.38 ns) after the ECO; -127.2 ps on the route without it; +1.8 ps after the clock tree | 9351f48 SO2; 9351f48 F5; 78c5998 C5 |
+| Hold at SS, TT and FF | >= 0 | +0.67 ps, met in both modes at every corner | 9351f48 SO2 |
+| Slew at SS | at most 320 ps | 134 pins over after the ECO, worst 642 ps (write decoders); 1,127 without it | 9351f48 SO2; 9351f48 F5 |
 | Throughput, worst-case event | at most 1,080 cycles | 843 cycles per event (bench workload) | 87e8357 SO1 |
 | Cells | about 50,000 | 54,922 synthesized at `LABEL_DEPTH` 192; 60,706 instances placed with buffers, tree, scan, taps | 87e8357 SO1; 78c5998 R6 |
 | Outline | 4:1, die at most 21,574 um2 | die 293.76 x 73.44 um (21,574 um2), core 276.48 x 69.12 um, 60% used | 9351f48 F5 |
@@ -32,13 +31,13 @@ run in both modes is still SO1 (commit 87e8357), on the earlier dirty route.
 | Routing | M2 to M7, no marker, no open or short | 0 router markers, lvs clean, drc clean beyond the kit's stock classes | 78c5998 R6; 9351f48 F5 |
 | Vt mix | SLVT at most 35% of cells | 7.5% | 87e8357 SO1 |
 | Label loop | a write readable four cycles after its read | assertion holds in every bench run; read stage misses setup (see above) | 87e8357 SO1; 9351f48 F5 |
-| Clock tree | skew and insertion reported | clk at SS 386.5 ps insertion, 107.5 ps skew; port skew 41.4 ps; clock slew 39.0 ps | 9351f48 F5 |
-| Static IR drop | at most 3% per rail, 1.5 mW a memory | 0.92% (6.4 mV) | 9351f48 F5 |
-| Power | reported | 63.0 mW on the workload, 55.0 mW of it in the memories | 9351f48 F5 |
-| Testbench, coverage and mutants | all runs pass; 90% lines and branches; mutants caught | 10 of 10 runs on RTL and both netlists; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 (control) caught | 87e8357 SO1 |
-| Scan | 16 chains, shift through each | 16 chains of 421 to 422 and 141 flip-flops, all shift | 87e8357 SO1 |
-| Build time | one session | route stage 2 h 7 min on 8 threads, 24.3 GB; stages before it 15 min | 78c5998 SO2 |
-| Sign-off | SIGNOFF PASS | not reached: slack and electrical open on F5 | 9351f48 F5 |
+| Clock tree | skew and insertion reported | clk at SS 386.9 ps mean insertion, 107.4 ps skew; cfg_clk 105.0 ps, 3.9 ps; port skew 43.5 ps; clock slew 39.0 ps | 9351f48 SO2 |
+| Static IR drop | at most 3% per rail, 1.5 mW a memory | 0.92% (6.4 mV) | 9351f48 SO2 |
+| Power | reported | 63.0 mW on the workload, 55.0 mW of it in the memories | 9351f48 SO2 |
+| Testbench, coverage and mutants | all runs pass; 90% lines and branches; mutants caught | bench, gatesim on both netlists, coverage and mutants pass | 9351f48 SO2 |
+| Scan | 16 chains, shift through each | 16 chains of 421 to 422 and 141 flip-flops, all shift (860 cycles) | 9351f48 SO2 |
+| Build time | one session | stages before the route 15 min, route 2 h 7 min (24.3 GB), ECO 1 h 36 min, final 4.5 min, on 8 threads | 78c5998, 9351f48 SO2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed: slack and electrical open; routing, lvs, drc and ir failed only on pending rows that no longer had a fault (since removed) | 9351f48 SO2 |
 
 ## Status
 
@@ -51,12 +50,12 @@ marker, lvs and drc clean, and a drop of 0.92% on the meshed grid (runs R6 and F
 hand-off views and their check (`make views`, `make check-views`) and the integration datasheet
 (`doc/integration.rst`, still on run F3's figures).
 
-Open, with figures, in `signoff/pending` and `runs/closure.rst`: setup at SS misses by 127.2 ps on the label
-file's read paths, 59 ps of it lost to the port gate's late clock branch; 1,127 pins miss the slew limit,
-since the route stage does not repair slew after global routing; one hold miss of 2.2 ps at FF. The ECO stage
-repairs all three on the extracted route, but its reroute of the touched nets needs another full convergence
-of the router, and no uninterrupted `make signoff` has yet finished. The next pass repairs slew at global route
-and clocks the label file's port gate from an earlier tap.
+Open, with figures, in `signoff/pending` and `runs/closure.rst`: setup at SS misses by 106.4 ps on 20 label
+read paths after the ECO, where the port gate's late clock branch costs about 59 ps; 134 pins miss the slew
+limit in the label file's write decoders. No uninterrupted `make signoff` from a clean checkout has finished:
+the ECO stage alone took 1 h 36 min. The next pass clocks the port gate earlier (`PORT_GATE_ADVANCE_PS`, which
+took 43 ps off the global route's setup miss in run C8) and moves slew repair ahead of the route without
+breaking the label fence's legalisation.
 
 ## Repository
 
