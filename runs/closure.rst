@@ -197,7 +197,7 @@ the label file clocked from its own earlier tap instead of behind the delay buff
 +47 ps after placement, and the read stage loses 59 ps to the tree, so the move must be shared between the two
 stages); and then the ECO stage on the clean route.
 
-The first of these is in the route stage from commit 9bf74bc. Run R7 repeated R6's global route from C5's
+The first of these was in the route stage from commit 9bf74bc until 7caa944 (section 5). Run R7 repeated R6's global route from C5's
 tree database with it, on 6 threads, and was stopped before detailed routing. The repair buffered 77 nets with
 138 buffers and resized 12 cells, and the repaired global route reads -36.0 ps setup at SS (against -38.5 ps)
 with hold +15.2 and +1.9 ps at SS and FF. The global-route estimate sees far fewer slew misses than the
