@@ -11,7 +11,7 @@ Vertex Grouper Integration Notes
 
 The vertex grouper is a flat ASAP7 hard macro that groups the tracks of one event into vertices and sends vertex records and association words. It takes tracks from the sorter on its north edge, sends results to the trigger formatter on its south edge, and is configured through a register port on its west edge. The chip places two instances of it from one abstract, and the trigger sends each instance one event every 1,080 core cycles.
 
-The design is **not signed off**. Every figure below names the run that made it (the run table of the project lists the runs). The views described here were written from the database of run F3, whose detailed route was cut to one pass, and sign-off run SO1 was made on that database. The figures will change with the release run.
+The design is **not signed off**. Every figure below names the run that made it (the run table of the project lists the runs). The views described here were written from the final database of the whole sign-off run SO2 (commit 9351f48), which was routed without a marker and passed through the ECO stage, and which ended SIGNOFF FAIL with setup and slew open (section 9). The figures will change with the release run.
 
 The hand-off views are built by ``make views`` into ``build/vertex_grouper/views/`` and are listed in the following table. None of them is kept under version control.
 
@@ -38,7 +38,7 @@ The hand-off views are built by ``make views`` into ``build/vertex_grouper/views
    * - ``model_func.sdc``
      - the ``func`` constraints with no driving cell on the clock ports and no port delays, from which the timing models are written
 
-``make check-views`` compares the views with the final database. It fails when a LEF pin is off its terminal's edge, layer or place, when the Liberty pins differ from the netlist ports, when a port's setup slack on the max model or its hold slack on the min model differs from the block's own by more than 5 ps, or when two instances placed as in section 7 overlap, leave the site grid or put a pin off its routing track.
+``make check-views`` compares the views with the final database. It fails when a LEF pin is off its terminal's edge, layer or place, when the Liberty pins differ from the netlist ports, when a port's setup slack on the max model or its hold slack on the min model differs from the block's own by more than 5 ps, or when two instances placed as in section 7 overlap, leave the site grid, put a pin off its routing track or stand apart by other than a multiple of the M9 strap pitch.
 
 2 Outline and Pins
 ==================
@@ -46,7 +46,7 @@ The hand-off views are built by ``make views`` into ``build/vertex_grouper/views
 2.1 Outline
 -----------
 
-The outline is given in the following table (run F3).
+The outline is given in the following table (run SO2).
 
 .. list-table::
    :header-rows: 1
@@ -57,26 +57,26 @@ The outline is given in the following table (run F3).
      - Run
    * - Outline (LEF ``SIZE``)
      - 293.76 x 73.44 um
-     - F3
+     - SO2
    * - Core inside the outline
      - 8.64 to 285.12 um in x, 2.16 to 71.28 um in y
-     - F3
+     - SO2
    * - Class, symmetry
      - ``BLOCK``, placed in R0
-     - F3
+     - SO2
    * - Signal pins
      - 287, on M4 (west) and M5 (north, south), 0.024 x 0.24 um
-     - F3
+     - SO2
    * - Supply pins
-     - 13 ``VDD`` and 13 ``VSS`` straps on M9
-     - F3
+     - 25 ``VDD`` and 26 ``VSS`` straps on M9
+     - SO2
 
 The origin is the lower-left corner of the outline. The east edge carries no pin.
 
 2.2 Pin Placement
 -----------------
 
-Pins are grouped by interface in the following table. Positions are pin centres along their edge, in um from the origin (x on the north and south edges, y on the west edge), from the abstract of run F3. Within a bus the bits are in ascending order with bit 0 at the lower coordinate.
+Pins are grouped by interface in the following table. Positions are pin centres along their edge, in um from the origin (x on the north and south edges, y on the west edge), from the abstract of run SO2. Within a bus the bits are in ascending order with bit 0 at the lower coordinate.
 
 .. list-table::
    :header-rows: 1
@@ -194,16 +194,16 @@ The clocks are given in the following table. Insertion is the models' clock tree
      - Skew at SS, FF (ps)
    * - ``clk``
      - 1.111 ns (``func``), 10 ns (``shift``)
-     - 296.4 to 407.3
-     - 184.9 to 241.3
-     - 98.1, 49.7
+     - 301.9 to 421.9
+     - 190.2 to 252.6
+     - 107.4, 55.5
    * - ``cfg_clk``
      - 10 ns
-     - 64.8 to 74.4
-     - 40.1 to 46.4
-     - 3.9, 3.6
+     - 66.5 to 76.3
+     - 41.4 to 48.3
+     - 3.9, 4.0
 
-Insertion figures are from the models of run F3 at nominal delay, without the derates, and skew is from the clock report of run SO1. ``clk`` and ``cfg_clk`` are asynchronous to each other inside the block, and the chip needs no timing relation between them. The models expect an ideal clock edge at the pin and contain the insertion in every arc, so the chip's tree balances the block's ``clk`` pin against the chip's own registers with the insertion figure above as the pin's latency.
+Insertion figures are from the models of run SO2 at nominal delay, without the derates, and skew is from the clock report of run SO2. ``clk`` and ``cfg_clk`` are asynchronous to each other inside the block, and the chip needs no timing relation between them. The models expect an ideal clock edge at the pin and contain the insertion in every arc, so the chip's tree balances the block's ``clk`` pin against the chip's own registers with the insertion figure above as the pin's latency.
 
 3.2 Port Budgets
 ----------------
@@ -264,96 +264,96 @@ The models give the figures in the following table, for one input and one output
    * - ``track_valid``
      - ``clk``
      - setup, hold
-     - -157.6, 244.7
-     - -115.0, 168.8
-     - F3
+     - -160.4, 247.4
+     - -116.4, 170.3
+     - SO2
    * - ``track_data[95]``
      - ``clk``
      - setup, hold
-     - -162.7, 248.8
-     - -121.2, 173.7
-     - F3
+     - -171.2, 253.6
+     - -120.2, 170.6
+     - SO2
    * - ``track_ready``
      - ``clk``
      - clock to output, max and min
-     - 583.0, 503.1
-     - 339.1, 296.9
-     - F3
+     - 577.8, 499.6
+     - 336.7, 294.7
+     - SO2
    * - ``result_ready``
      - ``clk``
      - setup, hold
-     - 103.8, 274.4
-     - 35.7, 178.8
-     - F3
+     - 98.1, 267.2
+     - 22.8, 175.6
+     - SO2
    * - ``result_data[0]``
      - ``clk``
      - clock to output, max and min
-     - 470.5, 401.5
-     - 275.9, 239.9
-     - F3
+     - 491.4, 420.9
+     - 291.5, 254.3
+     - SO2
    * - ``cfg_req``
      - ``cfg_clk``
      - setup, hold
-     - 13.6, 32.1
-     - 1.3, 26.7
-     - F3
+     - 15.2, 31.1
+     - 1.9, 26.4
+     - SO2
    * - ``cfg_wdata[0]``
      - ``cfg_clk``
      - setup, hold
-     - 8.0, 36.8
-     - -1.8, 29.7
-     - F3
+     - 8.9, 35.8
+     - -0.8, 28.5
+     - SO2
    * - ``cfg_ack``
      - ``cfg_clk``
      - clock to output, max and min
-     - 245.9, 203.4
-     - 132.2, 113.6
-     - F3
+     - 245.3, 202.9
+     - 132.3, 113.6
+     - SO2
    * - ``cfg_rdata[31]``
      - ``cfg_clk``
      - clock to output, max and min
-     - 214.3, 177.4
-     - 117.3, 100.3
-     - F3
+     - 214.2, 177.5
+     - 116.8, 99.9
+     - SO2
    * - ``scan_in[0]``
      - ``clk``
      - setup, hold
-     - -236.5, 317.4
-     - -149.3, 195.6
-     - F3
+     - -212.0, 297.6
+     - -139.3, 189.9
+     - SO2
    * - ``scan_out[0]``
      - ``clk``
      - clock to output, max and min
-     - 614.1, 524.7
-     - 345.8, 302.3
-     - F3
+     - 638.0, 543.9
+     - 361.0, 315.3
+     - SO2
    * - ``scan_in[15]``
      - ``cfg_clk``
      - setup, hold
-     - 8.2, 36.3
-     - -1.7, 28.5
-     - F3
+     - 4.7, 41.8
+     - -4.6, 31.3
+     - SO2
    * - ``scan_out[15]``
      - ``cfg_clk``
      - clock to output, max and min
-     - 236.7, 202.0
-     - 128.4, 111.5
-     - F3
+     - 246.4, 210.7
+     - 133.0, 115.9
+     - SO2
    * - ``scan_en``
      - ``clk``
      - setup, hold
-     - 2,255.9, 341.5
-     - 1,521.0, 205.8
-     - F3
+     - 2,222.9, 299.6
+     - 1,492.5, 193.4
+     - SO2
 
 A negative setup time means that the data may arrive after the clock edge at the pin, because the block's clock insertion delays the capturing register. ``scan_en`` reaches every scan flip-flop and clock gate, and its setup exceeds the functional period. It must be held static in mode ``func`` and change only between shift and capture in scan test at 10 ns.
 
-The input pin capacitance in the models includes the 10 fF port load of the constraints that they were written from, about 10.7 fF per input in all.
+The input pin capacitance in the models includes the 10 fF port load of the constraints that they were written from, 10.7 fF to 13.2 fF per input in all at SS and 10.8 fF to 13.6 fF at FF (run SO2).
 
 3.5 Model Accuracy
 ------------------
 
-``make check-views`` times each port of section 3.4 twice at each corner, once on the block with its parasitics and derates, and once on the models in a wrapper that reads the max model for max and the min model for min analysis, with the same clocks and drivers and zero external delay. The setup slack is compared on the max model and the hold slack on the min model. The following table gives the range of the difference, model slack less block slack, by interface (views of run F3). A positive figure means that the model is optimistic.
+``make check-views`` times each port of section 3.4 except ``scan_en`` twice at each corner, once on the block with its parasitics and derates, and once on the models in a wrapper that reads the max model for max and the min model for min analysis, with the same clocks and drivers and zero external delay. The setup slack is compared on the max model and the hold slack on the min model. The following table gives the range of the difference, model slack less block slack, by interface (views of run SO2). A positive figure means that the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -373,24 +373,24 @@ The input pin capacitance in the models includes the 10 fF port load of the cons
      - 0.0 to +1.6
      - 0.0 to +0.5
      - 0.0 to +1.1
-     - 0.0
+     - -0.1 to 0.0
    * - Register port (``cfg_clk``)
-     - 0.0 to +1.0
-     - 0.0 to +0.8
-     - 0.0 to +0.6
-     - 0.0 to +0.4
-   * - Scan, chain 0 (``clk``)
      - 0.0 to +1.1
      - 0.0 to +0.7
      - 0.0 to +0.7
      - 0.0 to +0.3
-   * - Scan, chain 15 (``cfg_clk``)
+   * - Scan, chain 0 (``clk``)
      - 0.0 to +1.0
      - 0.0 to +0.8
      - 0.0 to +0.6
      - 0.0 to +0.3
+   * - Scan, chain 15 (``cfg_clk``)
+     - 0.0 to +1.2
+     - 0.0 to +0.7
+     - 0.0 to +0.8
+     - 0.0 to +0.2
 
-The check allows 5 ps and passes. The outputs agree exactly. At the inputs the models read up to 1.6 ps optimistic, because the block's session derates the driver in front of the pin and the model's session does not.
+The check allows 5 ps and passes. The outputs agree to within 0.01 ps. At the inputs the models read up to 1.6 ps optimistic, because the block's session derates the driver in front of the pin and the model's session does not. The one pessimistic figure is the hold of ``result_ready`` at FF, 0.05 ps.
 
 4 Resets
 ========
@@ -416,7 +416,7 @@ Both resets may be asserted together, each for at least 30 ns with the pulses ov
 5 Scan
 ======
 
-The block has full scan in 16 chains stitched by location, with the ``SDFHx1_ASAP7_75t_L`` scan flip-flop. Only the four flip-flops of the reset synchronisers are left out. The chains are given in the following table (run C3, from the stitching after placement, and unchanged to run F3).
+The block has full scan in 16 chains stitched by location, with the ``SDFHx1_ASAP7_75t_L`` scan flip-flop. Only the four flip-flops of the reset synchronisers are left out. The chains are given in the following table (run SO2, from the stitching after placement).
 
 .. list-table::
    :header-rows: 1
@@ -435,12 +435,12 @@ The block has full scan in 16 chains stitched by location, with the ``SDFHx1_ASA
      - 141
      - ``scan_in[15]``, ``scan_out[15]``
 
-The chains hold 6,466 flip-flops. In mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 100 MHz (10 ns), and the clock gates are open through their test enable. A shift of 422 cycles loads every chain. In mode ``func`` both pins must be held at 0. The scan shift simulation of run SO1 passed through all 16 chains on the final netlist.
+The chains hold 6,466 flip-flops. In mode ``shift``, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at 100 MHz (10 ns), and the clock gates are open through their test enable. A shift of 422 cycles loads every chain. In mode ``func`` both pins must be held at 0. The scan shift simulation of run SO2 passed through all 16 chains on the final netlist in 860 cycles.
 
 6 Power
 =======
 
-The power on the testbench's sustained workload and the static IR drop within the block are given in the following table (sign-off run SO1). The drop is taken with ideal supplies on the 13 M9 straps of each rail, so the chip's own drop adds to it, and the specification's 3% is the block's share.
+The power on the testbench's sustained workload and the static IR drop within the block are given in the following table (sign-off run SO2). The drop is taken with ideal supplies on the M9 straps (25 of ``VDD``, 26 of ``VSS``), so the chip's own drop adds to it, and the specification's 3% is the block's share.
 
 .. list-table::
    :header-rows: 1
@@ -451,13 +451,13 @@ The power on the testbench's sustained workload and the static IR drop within th
      - Run
    * - Power on the workload
      - 63.0 mW, 55.0 mW of it in the memories
-     - SO1
+     - SO2
    * - Static IR drop, ``VDD``
-     - 2.70% (18.9 mV)
-     - SO1
+     - 0.92% (6.43 mV)
+     - SO2
    * - Static IR drop, ``VSS``
-     - 3.29% (23.1 mV) at ``vertex_sum_z``, over the 3% limit
-     - SO1
+     - 0.69% (4.80 mV)
+     - SO2
 
 The memory power counts each macro's Liberty figure and the specification's 1.5 mW per macro, and the power and drop figures are estimates (section 8).
 
@@ -475,7 +475,7 @@ Both instances are placed in R0 from the one abstract, side by side along x, wit
    * - Orientation
      - R0 for both instances
    * - Instance pitch along x
-     - 302.4 um, fourteen pitches of the M9 straps
+     - 302.4 um, 28 pitches of the M9 straps of one rail (10.8 um)
    * - Channel between the instances
      - 8.64 um, which holds the second instance's control bus and test wiring to its west pins
    * - Halo for the chip's standard cells
@@ -483,7 +483,7 @@ Both instances are placed in R0 from the one abstract, side by side along x, wit
    * - Origin grid
      - multiples of 0.432 um in x and 2.16 um in y, which keep the site grid and put every pin on a routing track
 
-The pitch is a multiple of 21.6 um, so one chip grid on M9 lands on the straps of both instances. The straps run from y = 2.151 to 71.289 um, 1.6 um wide, every 21.6 um with ``VSS`` from x = 11.84 um and ``VDD`` from x = 14.24 um. The chip's supply must join them on M9, over the pins, because M9 is otherwise blocked in the abstract.
+The pitch is a multiple of the 10.8 um strap pitch of each rail, so one chip grid on M9 lands on the straps of both instances. The check of the views of run SO2 placed the two instances at this pitch of 302.4 um with 2.16 um halos, found a channel of 8.64 um and an M9 strap pitch of 10.8 um in the abstract, and passed. The straps are 1.6 um wide and repeat every 10.8 um per rail, with the left edges of ``VSS`` from x = 10.54 um to 280.54 um and of ``VDD`` from x = 15.94 um to 275.14 um. They run from y = 2.151 um to 71.289 um (``VSS``) and to 71.56 um (``VDD``). These figures are from the abstract of run SO2. The chip's supply must join them on M9, over the pins, because M9 is otherwise blocked in the abstract.
 
 The abstract blocks M1 to M9 over the whole outline. The chip therefore routes no signal over the block, and the block's M8 and M9 carry only its own supply. Signal pins are reached from outside the outline on their own layer.
 
@@ -492,14 +492,14 @@ The abstract blocks M1 to M9 over the whole outline. The chip therefore routes n
 
 The memories have typical timing views only. Timing derates them by 10% at every corner, and every figure of a path that touches a memory is an estimate. Port paths reach no memory, but the figures below rest on the memories' typical views and are estimates:
 
-* the block's internal setup and hold slack at SS and FF (run SO1),
-* the power on the workload, 55.0 mW of which is memory power from the Liberty views and the specification's 1.5 mW per macro (run SO1),
-* the static IR drop of both rails (run SO1).
+* the block's internal setup and hold slack at SS and FF (run SO2),
+* the power on the workload, 55.0 mW of which is memory power from the Liberty views and the specification's 1.5 mW per macro (run SO2),
+* the static IR drop of both rails (run SO2).
 
 9 Not Signed Off
 ================
 
-Sign-off run SO1 ended SIGNOFF FAIL on the dirty route of run R3. The open items that concern the chip are listed in the following table.
+Sign-off run SO2 ended SIGNOFF FAIL. Its routing, LVS, DRC and IR checks failed only because their rows in the list of open items no longer covered a fault, and those rows have been removed. The items that remain open, setup and slew, are given in the following table. Hold is met in both modes at every corner (+0.67 ps at FF, run SO2).
 
 .. list-table::
    :header-rows: 1
@@ -508,20 +508,11 @@ Sign-off run SO1 ended SIGNOFF FAIL on the dirty route of run R3. The open items
    * - Item
      - Figure
      - Run
-   * - Routing, LVS and DRC
-     - 10,566 router violations, 602 shorts, 455 markers beyond a stock block's (84 of them M7 width at the stacked supply vias)
-     - SO1
    * - Setup at SS
-     - -95.3 ps on 33 endpoints, inside the block
-     - SO1
-   * - Hold at FF and TT
-     - -9.7 ps on 42 endpoints at FF, -1.9 ps on one at TT, scan inputs
-     - SO1
+     - -106.4 ps on 20 endpoints (TNS -0.38 ns) inside the block, each from a label file read address register through the read multiplexer to a lane's compare register
+     - SO2
    * - Slew
-     - 862 pins over 320 ps at SS
-     - SO1
-   * - Static IR drop
-     - ``VSS`` 3.29%
-     - SO1
+     - 134 pins over 320 ps at SS (104 at TT, 110 at FF), worst 642 ps in the label file's write decoders
+     - SO2
 
 The views have not been used in a chip-level placement, route or timing run. The chip's supply connection on M9 has not been routed against the abstract.
