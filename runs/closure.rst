@@ -309,5 +309,5 @@ are removed here. Its lock check was not applicable, since the clone lay outside
 not one uninterrupted build: it was stopped at the ECO stage for the fix of section 5 and resumed. The own
 checks passed on its final layout (clock report, scan shift of all 16 chains, four-state simulation and the
 floorplan check). F5's signoff run covered the layout, timing and deck checks only. The port gate option was
-judged at global route only. The views were not rebuilt from this pass's layout, and the integration datasheet
-still holds run F3's figures.
+judged at global route only. The views were rebuilt from SO2's final database by ``make views``, and ``make check-views`` passed
+on them with no miss; the integration datasheet now holds SO2's figures.

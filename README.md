@@ -48,7 +48,7 @@ all ten runs passing on the RTL and on both netlists; coverage and mutants in CI
 and `shift`; scan stitching of 16 chains and their shift simulation; the clock trees; a detailed route with no
 marker, lvs and drc clean, and a drop of 0.92% on the meshed grid (runs R6 and F5, `runs/closure.rst`); the
 hand-off views and their check (`make views`, `make check-views`) and the integration datasheet
-(`doc/integration.rst`, still on run F3's figures).
+(`doc/integration.rst`, on run SO2, whose views pass `make check-views`).
 
 Open, with figures, in `signoff/pending` and `runs/closure.rst`: setup at SS misses by 106.4 ps on 20 label
 read paths after the ECO, where the port gate's late clock branch costs about 59 ps; 134 pins miss the slew
