@@ -57,14 +57,19 @@ export PORT_GATE_ADVANCE_PS ?= 50
 # Repair margins ahead of the route. The placement and global-route estimates
 # read the label loop's paths and slews short of the extracted route, so setup
 # is repaired to a margin until the route, and slew to a tightened limit at
-# placement. The ECO stage times the extracted route and keeps a small margin.
-export SETUP_MARGIN_PS     := 100
-export SLEW_MARGIN_PCT     := 30
-export ECO_SETUP_MARGIN_PS := 10
+# placement and again on the global route. The ECO stage times the extracted
+# route and keeps a small margin.
+export SETUP_MARGIN_PS       := 100
+export SLEW_MARGIN_PCT       := 30
+export ROUTE_SLEW_MARGIN_PCT := 20
+export ECO_SETUP_MARGIN_PS   := 10
 
-# The ECO's repair: full (slew, setup and hold, with the touched nets routed
-# again), or swaps (threshold swaps for setup alone, with no routing)
-export ECO_REPAIR ?= full
+# The ECO's repair: swaps (threshold swaps for setup, which move no pin, with
+# no routing), or full (slew, setup and hold by any move, with the touched
+# nets routed again). Slew and hold are repaired with margins on the global
+# route, so that the routed database needs threshold swaps alone; the full
+# repair's detailed route stopped twice on a pin left without access (run SO3).
+export ECO_REPAIR ?= swaps
 
 .PHONY: all synth floorplan global_place place congestion cts route eco final signoff picture \
         ci ci-model ci-signoff ci-flow ci-early check-floorplan clean-flow FORCE
@@ -200,7 +205,8 @@ export ROUTE_ITERATIONS ?= 64
 
 $(BUILD)/route/inputs.sha: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/route.tcl -- $(BACKEND_VARS) $(ROUTE_ITERATIONS)
+	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/route.tcl -- $(BACKEND_VARS) $(ROUTE_ITERATIONS) \
+	  $(ROUTE_SLEW_MARGIN_PCT)
 
 $(ROUTE_ODB): $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl

@@ -29,24 +29,34 @@ foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
 # Clock, hold and repair buffers placed inside the label file's fence serve
 # its cells, so they join its group rather than being pushed out of it. A
 # cell across the fence's edge stays out, since the legaliser fails on a
-# group cell that it must pull in (DPL-0017).
+# group cell that it must pull in (DPL-0017). A cell within the fence's width
+# but past the core's top or bottom edge, where repair puts a port's buffer,
+# is moved into the rows and joins too: the legaliser reaches only about 27 um
+# (500 sites) sideways, and the fence's middle is further from its sides
+# (DPL-0036 on a port buffer that repair on the global route placed there).
 proc join_label_region {} {
   set block  [ord::get_db_block]
   set group  [$block findGroup label_file]
   set box    [lindex [[$group getRegion] getBoundaries] 0]
   set joined 0
+  set lifted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
       continue
     }
     set cell [$inst getBBox]
-    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
-        && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-      $group addInst $inst
-      incr joined
+    if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax]} {
+      continue
     }
+    if {[$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+      set y [expr {max([$box yMin], min([$cell yMin], [$box yMax] - [$cell getDY]))}]
+      $inst setLocation [$cell xMin] $y
+      incr lifted
+    }
+    $group addInst $inst
+    incr joined
   }
-  puts "join_label_region: $joined cells joined"
+  puts "join_label_region: $joined cells joined, $lifted of them moved into the rows"
 }
 
 # Worst slack and total negative slack at each corner

@@ -14,9 +14,11 @@ foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(FINAL_ODB)
+# Parasitics first: the port budgets are taken from the register nearest the
+# mean clock arrival on them
+read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $::env(FINAL_SPEF)
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is

@@ -60,11 +60,15 @@ clock_tree_synthesis \
   -balance_levels
 repair_clock_nets
 
-# Arrivals on the tree need the constraints read with the tree built
+# Arrivals on the tree need the constraints read with the tree built, and
+# with its wires estimated: the port budgets are taken from the register
+# nearest the mean clock arrival, and with no wire load another register is
+# nearest (a label entry's, 7.5 ps early at FF on the extracted route of run
+# SO5, which hid a hold miss on a scan input from the flow)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ============================================================================
 # Memories on the register tree

@@ -7,8 +7,6 @@ source $::env(FLOW_SCRIPTS)/checks.tcl
 
 read_db [file join $::env(STAGE_DIR) .. route route.odb]
 set_cell_rules
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
 set_layer_resistance
 
 set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
@@ -25,6 +23,11 @@ set block [ord::get_db_block]
 foreach corner {ss ff} {
   read_spef -corner $corner [file join $::env(STAGE_DIR) route.spef]
 }
+# The constraints follow the parasitics, since the port budgets are taken from
+# the register nearest the mean clock arrival on them (run SO5 read them
+# first, and the flow saw a hold miss of 2.8 ps at FF as 4.8 ps met)
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
 
 # Pins of each net and the place and size of each cell, to find what repair
 # touched

@@ -7,8 +7,6 @@ source $::env(FLOW_SCRIPTS)/checks.tcl
 
 read_db [file join $::env(STAGE_DIR) .. eco eco.odb]
 set_cell_rules
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
 set_layer_resistance
 
 # ============================================================================
@@ -62,6 +60,10 @@ write_spef $final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $final.spef
 }
+# The constraints follow the parasitics, since the port budgets are taken from
+# the register nearest the mean clock arrival on them
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
 
 report_corner_slack "final"
 set report [file join $::env(STAGE_DIR) final.rpt]

@@ -7,8 +7,6 @@ source $::env(FLOW_SCRIPTS)/checks.tcl
 
 read_db [file join $::env(STAGE_DIR) .. cts cts.odb]
 set_cell_rules
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
 set_layer_resistance
 
 set signal_layers $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
@@ -54,10 +52,25 @@ global_route -allow_congestion -congestion_report_file $congestion -verbose
 check_overflow $congestion "global routing"
 
 estimate_parasitics -global_routing
+
+# The constraints are read on the global wires: the port budgets are taken
+# from the register nearest the mean clock arrival, and with the wires of the
+# tree left out another register is nearest (a label entry's, 7.5 ps early at
+# FF on the extracted route of run SO5, which hid a hold miss on a scan input)
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
 report_corner_slack "global route"
 
-# Global wires time worse than the placement estimate, so setup and hold are
-# repaired once more on them, and the moved cells routed again
+# Global wires time worse than the placement estimate, so slew, setup and
+# hold are repaired once more on them, and the moved cells routed again. The
+# global route still reads slews short of the extracted route, by a median of
+# 15% on the pins over the limit there (run CR1), and a 20% margin took in
+# all but one of those 1,116 pins; the scan enable's net is freed as in
+# placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT)
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "global route after slew repair"
 set hold_margin_ps 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_hold_with_test_inputs_free $hold_margin_ps

@@ -12,8 +12,6 @@ foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(SKEW_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 
 # A database without extracted parasitics is timed on placement estimates,
 # with the clock wires on M5 as the tree builder assumes
@@ -26,6 +24,10 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+# The constraints follow the parasitics, since the port budgets are taken from
+# the register nearest the mean clock arrival on them
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set handle [open $report w]
