@@ -272,6 +272,19 @@ $(PICTURE_PNG): $(FINAL_ODB) flow/scripts/picture.tcl
 include flow/views.mk
 
 # ============================================================================
+# Integration datasheet tables
+# ============================================================================
+
+# The view check runs again into the views folder, since check-views keeps no
+# report and the datasheet's model figures must be of the views it describes
+.PHONY: datasheet
+datasheet:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "datasheet: give RUN=name and COMMIT=hash" >&2; exit 1; }
+	$(MAKE) --no-print-directory check-views 2>&1 | tee $(VIEWS_DIR)/check_views.log
+	python3 flow/scripts/datasheet.py --build $(BUILD) --run $(RUN) --commit $(COMMIT) --out doc/tables \
+	  --clock-report $(CLOCK_REPORT)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -246,7 +246,7 @@ SO5's whole signoff run ended SIGNOFF OPEN with 26 checks passed, and slack and 
    * - Router markers, lvs, parasitics, drc
      - 0, clean, \-, clean beyond the stock classes
      - 0, clean, every net extracted, passes
-   * - IR drop VSS / VDD
+   * - IR drop VDD / VSS
      - 0.92% / \-
      - 0.92% (6.43 mV) / 0.69% (4.8 mV)
    * - Power on the workload (TT)
