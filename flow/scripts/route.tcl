@@ -28,7 +28,7 @@ set_global_routing_layer_adjustment M5-$::env(MAX_SIGNAL_LAYER) 0.15
 # The report lists overflowing gcells only, so an old one must not remain.
 # Detailed routing does not clear a congested global route in useful time,
 # so the stage stops on any overflow and leaves the report to be read.
-proc check_overflow {report stage} {
+proc overflow_count {report} {
   set overflow 0
   if {[file exists $report]} {
     set handle [open $report]
@@ -39,6 +39,11 @@ proc check_overflow {report stage} {
       error "route: $report is not in the expected form"
     }
   }
+  return $overflow
+}
+
+proc check_overflow {report stage} {
+  set overflow [overflow_count $report]
   puts "route: $overflow overflowing gcell edges after $stage"
   if {$overflow} {
     write_db [file join $::env(STAGE_DIR) global_route.odb]
@@ -85,6 +90,25 @@ check_overflow $congestion "repair"
 
 estimate_parasitics -global_routing
 report_corner_slack "global route repaired"
+
+# Hold once more on the final global route. Legalisation and the new route
+# shift the clock wires, and hold at FF fell from +10.0 to -2.1 ps on the
+# scan paths of the register bank in run SO6. The few new buffers are routed
+# incrementally, and in full again should that overflow.
+global_route -start_incremental
+repair_hold_with_test_inputs_free $hold_margin_ps
+join_label_region
+detailed_placement
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+if {[overflow_count $congestion]} {
+  file delete -force $congestion
+  global_route -allow_congestion -congestion_report_file $congestion
+}
+check_overflow $congestion "the second hold repair"
+
+estimate_parasitics -global_routing
+report_corner_slack "global route, hold repaired again"
 
 # ============================================================================
 # Antennas
