@@ -309,6 +309,36 @@ core. A dash means that the stage does not give the figure.
      - \-
      - 0
      - 11,677 (61%)
+   * - E4
+     - 7abd273
+     - 192
+     - ECO and final stages on SO3's route, constraints read after the parasitics, 4 threads
+     - +11.9 (extracted)
+     - 0
+     - +3.3 / -3.2
+     - \-
+     - \-
+     - 11,677 (61%)
+   * - G11
+     - 7abd273
+     - 192
+     - tree and global route with slew repair on SO3's placement, 7 threads; stopped in legalisation (DPL-0036)
+     - +9.3 (global route after slew repair)
+     - 0
+     - +13.2 / +10.0
+     - 0
+     - \-
+     - \-
+   * - SO6
+     - 7abd273
+     - 192
+     - clean build, stopped in the first detailed routing pass (26,077 markers)
+     - +13.5 (global route)
+     - 0
+     - +16.0 / -2.1
+     - 0
+     - \-
+     - \-
 
 2 Records
 =========
@@ -327,3 +357,5 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``margins.rst``: CR1, G9, G10, E3, SO3, SO4 and SO5, the flow's estimates against the extracted route, the
   repair margins ahead of the route, the ECO's threshold swaps, the clean build SO3 and its ECO's stop, and the
   signoff runs SO4 and SO5.
+- ``final_pass.rst``: E4, G11, SO6 and SO7, the port budgets taken on the parasitics, slew and hold repair on
+  the global route, and the clean build SO7.
