@@ -729,3 +729,10 @@ The testbench's workload run feeds worst-case events back to back and reports th
 =============
 
 The RTL is frozen at commit 87e8357, whose RTL last changed in commit 0282a8e. From then on an RTL change needs a reason from a report, a review or a failing test, and that reason is given in the commit message and in the run record of the run that calls for it.
+
+20 Release
+==========
+
+Release 1.0 is commit 30b9cf7, built from a clean checkout as run SO7 on the frozen RTL. It is not signed off,
+because 16 pins at SS and 7 at TT are over the 320 ps slew limit. Every other sign-off check of that build
+passed or did not apply. The open item and its figures are kept in the sign-off's pending list.

@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2 and SO5 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5 and SO7 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -339,6 +339,16 @@ core. A dash means that the stage does not give the figure.
      - 0
      - \-
      - \-
+   * - SO7
+     - 30b9cf7
+     - 192
+     - release 1.0: clean build, route, threshold-swap ECO, final, views, whole signoff run (repeated at e963ba3 with the pending list corrected, recorded)
+     - +15.6
+     - 0
+     - +13.0 / +0.4 (TT +3.9)
+     - 0
+     - 0
+     - 11,707 (61%)
 
 2 Records
 =========
