@@ -62,6 +62,11 @@ export PORT_GATE_ADVANCE_PS ?= 50
 export SETUP_MARGIN_PS       := 100
 export SLEW_MARGIN_PCT       := 30
 export ROUTE_SLEW_MARGIN_PCT := 20
+# Longest wire that one driver drives on the global route before repair
+# buffers it. Nets of 70 to 90 um across the label file were routed at 1.5 to
+# 2.1 times their bounding box and read up to 420 ps of slew extracted, against
+# 186 ps on the global route (run SO7), which no slew margin reaches.
+export MAX_WIRE_LENGTH_UM    := 50
 export ECO_SETUP_MARGIN_PS   := 10
 
 # The ECO's repair: swaps (threshold swaps for setup, which move no pin, with
@@ -206,7 +211,7 @@ export ROUTE_ITERATIONS ?= 64
 $(BUILD)/route/inputs.sha: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/route.tcl -- $(BACKEND_VARS) $(ROUTE_ITERATIONS) \
-	  $(ROUTE_SLEW_MARGIN_PCT)
+	  $(ROUTE_SLEW_MARGIN_PCT) $(MAX_WIRE_LENGTH_UM)
 
 $(ROUTE_ODB): $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl

@@ -71,9 +71,15 @@ report_corner_slack "global route"
 # global route still reads slews short of the extracted route, by a median of
 # 15% on the pins over the limit there (run CR1), and a 20% margin took in
 # all but one of those 1,116 pins; the scan enable's net is freed as in
-# placement
+# placement. The margin cannot reach long nets that detailed routing detours:
+# five nets of 72 to 86 um bounding box across the label file, driven by x1
+# and x2 cells, were routed 1.5 to 2.1 times as long and read 340 to 420 ps
+# extracted against 170 to 186 ps here (run SO7). Each driver's wire is
+# therefore limited in length, which buffered 836 nets with 1,100 buffers on
+# SO7's global route at 50 um.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "global route after slew repair"
 set hold_margin_ps 10
