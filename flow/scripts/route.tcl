@@ -101,7 +101,17 @@ report_corner_slack "global route repaired"
 # shift the clock wires, and hold at FF fell from +10.0 to -2.1 ps on the
 # scan paths of the register bank in run SO6. The few new buffers are routed
 # incrementally, and in full again should that overflow.
+#
+# Slew is repaired again first, on the same margin and wire length: the setup
+# and hold repair and the full route after the first slew repair left 12 pins
+# over the limit on this route in trial G12 (up to 389 ps, on a read data bit
+# that an OR4x1 drives 35 um to each side, which the wire length limit, taken
+# branch by branch, does not buffer).
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
+set_case_analysis 0 [get_ports scan_en]
 repair_hold_with_test_inputs_free $hold_margin_ps
 join_label_region
 detailed_placement
