@@ -97,34 +97,45 @@ check_overflow $congestion "repair"
 estimate_parasitics -global_routing
 report_corner_slack "global route repaired"
 
-# Hold once more on the final global route. Legalisation and the new route
-# shift the clock wires, and hold at FF fell from +10.0 to -2.1 ps on the
-# scan paths of the register bank in run SO6. The few new buffers are routed
-# incrementally, and in full again should that overflow.
-#
-# Slew is repaired again first, on the same margin and wire length: the setup
-# and hold repair and the full route after the first slew repair left 12 pins
-# over the limit on this route in trial G12 (up to 389 ps, on a read data bit
-# that an OR4x1 drives 35 um to each side, which the wire length limit, taken
-# branch by branch, does not buffer).
+# Slew and setup are repaired once more on the full route, in an incremental
+# step of their own: the setup and hold repair and the full route after the
+# first slew repair left 12 pins over the limit there in trial G12 (up to
+# 389 ps, on a read data bit that an OR4x1 drives 35 um to each side, which
+# the wire length limit, taken branch by branch, does not buffer). Trial G13
+# repaired slew in the same incremental step as the hold below, and its 373
+# buffers, legalised and routed after the hold repair, left hold at FF at
+# -8.8 ps; hence two steps.
+proc end_incremental_route {congestion stage} {
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  if {[overflow_count $congestion]} {
+    file delete -force $congestion
+    global_route -allow_congestion -congestion_report_file $congestion
+  }
+  check_overflow $congestion $stage
+  estimate_parasitics -global_routing
+  report_corner_slack "global route after $stage"
+}
+
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+join_label_region
+detailed_placement
+end_incremental_route $congestion "the second slew and setup repair"
+
+# Hold once more on the final global route. Legalisation and the new route
+# shift the clock wires, and hold at FF fell from +10.0 to -2.1 ps on the
+# scan paths of the register bank in run SO6. The few new buffers are routed
+# incrementally, and in full again should that overflow.
+global_route -start_incremental
 repair_hold_with_test_inputs_free $hold_margin_ps
 join_label_region
 detailed_placement
-file delete -force $congestion
-global_route -end_incremental -congestion_report_file $congestion
-if {[overflow_count $congestion]} {
-  file delete -force $congestion
-  global_route -allow_congestion -congestion_report_file $congestion
-}
-check_overflow $congestion "the second hold repair"
-
-estimate_parasitics -global_routing
-report_corner_slack "global route, hold repaired again"
+end_incremental_route $congestion "the second hold repair"
 
 # ============================================================================
 # Antennas
