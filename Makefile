@@ -64,8 +64,9 @@ export SLEW_MARGIN_PCT       := 30
 export ROUTE_SLEW_MARGIN_PCT := 20
 # Longest wire that one driver drives on the global route before repair
 # buffers it. Nets of 70 to 90 um across the label file were routed at 1.5 to
-# 2.1 times their bounding box and read up to 420 ps of slew extracted, against
-# 186 ps on the global route (run SO7), which no slew margin reaches.
+# 2.8 times their bounding box, and two of them read 415 and 420 ps of slew
+# extracted against 170 and 186 ps on the global route (run SO7), which no
+# slew margin reaches.
 export MAX_WIRE_LENGTH_UM    := 50
 export ECO_SETUP_MARGIN_PS   := 10
 

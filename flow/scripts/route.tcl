@@ -72,11 +72,12 @@ report_corner_slack "global route"
 # 15% on the pins over the limit there (run CR1), and a 20% margin took in
 # all but one of those 1,116 pins; the scan enable's net is freed as in
 # placement. The margin cannot reach long nets that detailed routing detours:
-# five nets of 72 to 86 um bounding box across the label file, driven by x1
-# and x2 cells, were routed 1.5 to 2.1 times as long and read 340 to 420 ps
-# extracted against 170 to 186 ps here (run SO7). Each driver's wire is
-# therefore limited in length, which buffered 836 nets with 1,100 buffers on
-# SO7's global route at 50 um.
+# SO7's 16 pins over the limit lay on five nets of 72 to 86 um bounding box
+# across the label file, driven by x1 and x2 cells and routed 1.5 to 2.8
+# times as long; two of them read 170 and 186 ps on the global route and 415
+# and 420 ps extracted (probe SW1). Each driver's wire is therefore limited in
+# length, which buffered 836 nets with 1,100 buffers on SO7's global route at
+# 50 um.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
