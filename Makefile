@@ -68,6 +68,10 @@ export ROUTE_SLEW_MARGIN_PCT := 20
 # extracted against 170 and 186 ps on the global route (run SO7), which no
 # slew margin reaches.
 export MAX_WIRE_LENGTH_UM    := 50
+# Hold margin of the route stage's last hold repair, on the final global
+# route: run SO7 read hold at FF +9.8 ps there and +0.4 ps extracted, and
+# trial G14 left +6.8 ps there with a 10 ps margin.
+export FINAL_HOLD_MARGIN_PS  := 20
 export ECO_SETUP_MARGIN_PS   := 10
 
 # The ECO's repair: swaps (threshold swaps for setup, which move no pin, with
@@ -212,7 +216,7 @@ export ROUTE_ITERATIONS ?= 64
 $(BUILD)/route/inputs.sha: $(CTS_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(CTS_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/route.tcl -- $(BACKEND_VARS) $(ROUTE_ITERATIONS) \
-	  $(ROUTE_SLEW_MARGIN_PCT) $(MAX_WIRE_LENGTH_UM)
+	  $(ROUTE_SLEW_MARGIN_PCT) $(MAX_WIRE_LENGTH_UM) $(FINAL_HOLD_MARGIN_PS)
 
 $(ROUTE_ODB): $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl

@@ -131,9 +131,11 @@ end_incremental_route $congestion "the second slew and setup repair"
 # Hold once more on the final global route. Legalisation and the new route
 # shift the clock wires, and hold at FF fell from +10.0 to -2.1 ps on the
 # scan paths of the register bank in run SO6. The few new buffers are routed
-# incrementally, and in full again should that overflow.
+# incrementally, and in full again should that overflow. This last repair
+# keeps a wider margin, since SO7 read hold at FF +9.8 ps here and +0.4 ps
+# on its extracted route.
 global_route -start_incremental
-repair_hold_with_test_inputs_free $hold_margin_ps
+repair_hold_with_test_inputs_free $::env(FINAL_HOLD_MARGIN_PS)
 join_label_region
 detailed_placement
 end_incremental_route $congestion "the second hold repair"
