@@ -69,9 +69,10 @@ export ROUTE_SLEW_MARGIN_PCT := 20
 # slew margin reaches.
 export MAX_WIRE_LENGTH_UM    := 50
 # Hold margin of the route stage's last hold repair, on the final global
-# route: run SO7 read hold at FF +9.8 ps there and +0.4 ps extracted, and
-# trial G14 left +6.8 ps there with a 10 ps margin.
-export FINAL_HOLD_MARGIN_PS  := 20
+# route. Run SO7 read hold at FF +9.8 ps there and +0.4 ps extracted; trials
+# G14 and G15 left +6.8 ps there with a margin of 10 and of 20 ps alike, the
+# latter with 2,966 more buffers and 12 pins over the slew limit.
+export FINAL_HOLD_MARGIN_PS  := 10
 export ECO_SETUP_MARGIN_PS   := 10
 
 # The ECO's repair: swaps (threshold swaps for setup, which move no pin, with

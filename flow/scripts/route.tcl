@@ -131,9 +131,11 @@ end_incremental_route $congestion "the second slew and setup repair"
 # Hold once more on the final global route. Legalisation and the new route
 # shift the clock wires, and hold at FF fell from +10.0 to -2.1 ps on the
 # scan paths of the register bank in run SO6. The few new buffers are routed
-# incrementally, and in full again should that overflow. This last repair
-# keeps a wider margin, since SO7 read hold at FF +9.8 ps here and +0.4 ps
-# on its extracted route.
+# incrementally, and in full again should that overflow. Its margin is its
+# own (FINAL_HOLD_MARGIN_PS): SO7 read hold at FF +9.8 ps here and +0.4 ps
+# on its extracted route, but a 20 ps margin (trial G15) left FF at +6.8 ps
+# as 10 ps did, unable to repair a label entry's scan input further, and
+# added 2,966 buffers.
 global_route -start_incremental
 repair_hold_with_test_inputs_free $::env(FINAL_HOLD_MARGIN_PS)
 join_label_region
