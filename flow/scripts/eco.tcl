@@ -111,12 +111,34 @@ proc unwired_nets {} {
   return $count
 }
 
+# Worst hold slack at either corner with the test inputs free, as sign-off's
+# two modes time them
+proc worst_hold_with_test_inputs_free {} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  set worst [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
+  set_case_analysis 0 $test_inputs
+  return $worst
+}
+
+set hold_buffers 0
 if {$::env(ECO_REPAIR) eq "swaps"} {
   set held [hold_wires]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 \
     -sequence vt_swap -skip_last_gasp
   restore_wires $held
   report_corner_slack "eco after threshold swaps"
+  # A hold miss on the extracted route gets buffers, which are routed below.
+  # The route stage repairs hold on the global route with a margin, and the
+  # extraction still read one scan path 3.6 ps short at FF in run SO8.
+  set worst_hold [worst_hold_with_test_inputs_free]
+  puts "eco: worst hold slack [format %.1f $worst_hold] ps with the test inputs free"
+  if {$worst_hold < 0} {
+    set cells_before [llength [$block getInsts]]
+    repair_hold_with_test_inputs_free $::env(ECO_HOLD_MARGIN_PS)
+    set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+    puts "eco: $hold_buffers hold buffers inserted"
+  }
 } else {
   # The scan enable's net is repaired with its case freed, as in placement
   unset_case_analysis [get_ports scan_en]
@@ -236,12 +258,14 @@ foreach net [$block getNets] {
 set rewired [remove_wires $touched]
 puts "eco: [dict size $touched] nets touched, $rewired wires removed"
 if {$::env(ECO_REPAIR) eq "swaps"} {
+  # Every other wire is held, since the swaps' nets would lose theirs; the
+  # touched nets' wires are gone, and the detailed route below makes them
   set held [hold_wires]
   global_route -end_incremental
   restore_wires $held
-  set unwired [unwired_nets]
-  puts "eco: $unwired nets without a wire after threshold swaps"
-  if {$unwired} {
+  set unwired [expr {[unwired_nets] - [dict size $touched]}]
+  puts "eco: $unwired nets without a wire after threshold swaps, beyond the touched ones"
+  if {$unwired > 0} {
     error "eco: threshold swaps left $unwired nets without a wire"
   }
 } else {
@@ -262,15 +286,47 @@ proc route_touched {report} {
     -droute_end_iter       $::env(ROUTE_ITERATIONS) \
     -verbose               1
 }
+# The net of the pin that the router names in its last error, if any
+proc net_without_access {} {
+  set log [file join $::env(STAGE_DIR) eco.log]
+  if {![file exists $log]} {
+    return ""
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set pin ""
+  foreach {all name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set pin [string map {\\ ""} $name]
+  }
+  if {$pin eq "" || [catch {set net [get_nets -of_objects [get_pins $pin]]}]} {
+    return ""
+  }
+  return [list $pin [sta::sta_to_db_net $net]]
+}
+
 if {[dict size $touched]} {
-  # Should a pin further out still lose its access, the wires within three
-  # rows and three microns of each changed cell are removed and the route
-  # is run once more; a second stop ends the stage
-  if {[catch {route_touched $drc_report} message]} {
-    puts "eco: detailed routing stopped ($message); routing again with the nets nearby removed"
-    set wider [nets_beside $changed 3.0 0.81]
-    puts "eco: [remove_wires $wider] more wires removed, of [dict size $wider] nets"
-    route_touched $drc_report
+  # A pin that loses its access point stops the router (DRT-1231, run SO3,
+  # on a scan enable pin of a cell beside the changes). Its net's wire is
+  # removed and the route run again, up to three times. Should the log not
+  # name the pin yet, the wires within three rows and three microns of each
+  # changed cell are removed instead. A fourth stop ends the stage.
+  set attempt 0
+  while {[catch {route_touched $drc_report} message]} {
+    incr attempt
+    if {$attempt > 3} {
+      error "eco: detailed routing stopped a fourth time ($message)"
+    }
+    set named [net_without_access]
+    if {$named eq ""} {
+      set wider [nets_beside $changed 3.0 0.81]
+      puts "eco: detailed routing stopped ($message), no pin named in the log;\
+            [remove_wires $wider] wires removed nearby, of [dict size $wider] nets"
+      continue
+    }
+    lassign $named pin net
+    puts "eco: detailed routing stopped ($message) on $pin; its net [$net getName] is routed again"
+    remove_wires [dict create [$net getName] $net]
   }
   set violations [drt::detailed_route_num_drvs]
   puts "eco: $violations routing violations after detailed routing"
