@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5 and SO7 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7 and SO8 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -349,6 +349,96 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - 11,707 (61%)
+   * - SW1
+     - 56ba663
+     - 192
+     - probe of SO7's global route (new route of its saved database) and extracted route: slews of the 16 pins, routed lengths, 4 threads
+     - +9.7 (global route)
+     - 0
+     - +19.0 / +2.2
+     - \-
+     - \-
+     - \-
+   * - SW2
+     - 56ba663
+     - 192
+     - probe: slew repair with a wire length limit of 70 and of 50 um on SO7's global route, 4 threads
+     - +8.7 (50 um, no setup repair)
+     - 0
+     - +16.1 / -3.4
+     - \-
+     - \-
+     - +1,100 buffers
+   * - G12
+     - 93775e0
+     - 192
+     - route stage up to detailed routing on SO7's tree database, 4 threads
+     - +30.8 (final global route)
+     - 0
+     - +16.1 / +9.5
+     - 0
+     - \-
+     - \-
+   * - G13
+     - f1e9630
+     - 192
+     - as G12, slew repaired again with the second hold repair
+     - +13.3 (final global route)
+     - 0
+     - +16.1 / -8.8
+     - 0
+     - \-
+     - \-
+   * - G14
+     - 86f1b74
+     - 192
+     - as G12, slew and setup repaired again in a step of their own, then hold
+     - +30.9 (final global route)
+     - 0
+     - +16.1 / +6.8
+     - 0
+     - \-
+     - \-
+   * - G15
+     - c817a16
+     - 192
+     - as G14 with a 20 ps margin in the last hold repair
+     - +29.1 (final global route)
+     - 0
+     - +27.6 / +6.8
+     - 0
+     - \-
+     - +2,966 buffers
+   * - SO8
+     - c8dbd6a
+     - 192
+     - clean build: wire length limit, slew, setup and hold repaired again on the final global route; route, ECO (nothing to swap), final, whole signoff run, recorded
+     - +44.6
+     - 0
+     - +2.5 / -3.6 (TT -2.7)
+     - 0
+     - 0
+     - 11,874 (62.5%)
+   * - HD1
+     - c8dbd6a
+     - 192
+     - probe: hold at FF per endpoint, new global route of SO7's saved database against SO7's extracted route, 3 threads each
+     - \-
+     - \-
+     - median change -0.8, extremes -12.5 and +8.0
+     - \-
+     - \-
+     - \-
+   * - HS1
+     - c8dbd6a
+     - 192
+     - probe: hold repair by threshold swaps on SO8's extracted route, 4 threads
+     - +44.6 (extracted)
+     - 0
+     - +3.6 / -1.6
+     - \-
+     - \-
+     - \-
 
 2 Records
 =========
@@ -369,3 +459,6 @@ The records below give the causes, fixes and figures of the runs that decided so
   signoff runs SO4 and SO5.
 - ``final_pass.rst``: E4, G11, SO6 and SO7, the port budgets taken on the parasitics, slew and hold repair on
   the global route, and the clean build SO7.
+- ``slew_closure.rst``: SW1, SW2, G12 to G15, SO8, HD1 and HS1, the causes of SO7's slew misses, the wire
+  length limit, slew, setup and hold repaired again on the final global route, the clean build SO8 and its
+  one hold miss.

@@ -6,71 +6,72 @@ mean z0 and time, and sends vertex records followed by track-to-vertex associati
 macro clocked at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with about 55,000 standard cells and ten SRAM macros
 in a 4:1 outline. The chip places two instances, and each receives one event every 1,080 core cycles.
 
-![Routed layout of run SO7](runs/routed_layout.png)
+![Routed layout of run SO8](runs/routed_layout.png)
 
-The picture shows the routed layout of run SO7 (commit 30b9cf7, release 1.0) with M1 to M7, drawn by
+The picture shows the routed layout of run SO8 (commit c8dbd6a) with M1 to M7, drawn by
 `flow/scripts/picture.tcl`. The label file is the dense region on the west, 24.6% of the core length, next to
 the lanes; the edge banks stand in back-to-back pairs on the south edge, and the track buffers and
 accumulators are on the east end.
 
 ## Targets and measured results
 
-The table below compares the specification's targets with the figures of release 1.0, run SO7: one
-uninterrupted `make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record` from a fresh clone with an empty
-build folder at commit 30b9cf7, then `make views check-views`. Each figure names its commit and run (see
-`runs/runs.rst`). The block is **not signed off**: 16 pins at SS and 7 at TT are over the 320 ps slew limit,
-listed in `signoff/pending`, and sign-off ends SIGNOFF OPEN on them alone. Setup and hold are met at every
-corner in both modes. The `make signoff` of SO7 itself ended SIGNOFF FAIL only because `signoff/pending` still
-held a hold row that SO7 had closed; the row was removed (commit e963ba3) and the whole signoff run was
-repeated on SO7's build, which is the run that `runs/signoff.csv` records.
+The table below compares the specification's targets with the figures of run SO8: one uninterrupted
+`make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder at
+commit c8dbd6a (`runs/slew_closure.rst`). Each figure names its commit and run (see `runs/runs.rst`). The block
+is **not signed off**: sign-off ended SIGNOFF FAIL on one check, slack, because one scan path misses hold by
+3.6 ps at FF and 2.7 ps at TT, in both modes; the row is now in `signoff/pending`. Every other check passed,
+slew included. Release 1.0 (run SO7, commit 30b9cf7) met hold and missed slew on 16 pins; its figures are in
+`runs/final_pass.rst`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.111 ns, WNS >= 0 | +15.6 ps (+203.1 at TT, +266.8 at FF); -16.4 ps on the extracted route before the ECO's 21 threshold swaps | 30b9cf7 SO7 |
-| Hold at SS, TT and FF | >= 0 | +13.0 ps at SS, +3.9 ps at TT, +0.4 ps at FF, both modes | 30b9cf7 SO7 |
-| Slew at SS | at most 320 ps | **16 pins over**, worst 420.2 ps (7 at TT, none at FF), against 97 in SO5 | 30b9cf7 SO7 |
-| Throughput, worst-case event | at most 1,080 cycles | 843 cycles per event (bench workload) | 30b9cf7 SO7 |
-| Cells | about 50,000 | 54,922 synthesized at `LABEL_DEPTH` 192; 60,656 placed with buffers, tree, scan and taps | 30b9cf7 SO7 |
-| Outline | 4:1, die at most 21,574 um2 | die 293.76 x 73.44 um (21,574 um2), core 276.48 x 69.12 um, 61% used (11,707 um2 of cells and memories) | 30b9cf7 SO7 |
-| Label region | at most 25% of the length | 24.6% of the length; floorplan check passes on the final layout | 30b9cf7 SO7 |
-| Routing | M2 to M7, no marker, no open or short | 0 router markers; lvs and parasitics clean; drc passes beyond the kit's stock classes | 30b9cf7 SO7 |
-| Vt mix | SLVT at most 35% of cells | 8.8% (5,347 of 60,656 cells) | 30b9cf7 SO7 |
-| Label loop | a write readable four cycles after its read | assertion holds in every bench run; every loop stage meets setup | 30b9cf7 SO7 |
-| Clock tree | skew and insertion reported | clk at SS 384.8 ps mean insertion, 130.8 ps skew (the port gate is clocked 50 ps early on purpose); cfg_clk 105.5 ps, 4.8 ps; port skew 38.9 ps | 30b9cf7 SO7 |
-| Static IR drop | at most 3% per rail, 1.5 mW a memory | 0.92% (6.43 mV) on VDD, 0.69% (4.8 mV) on VSS | 30b9cf7 SO7 |
-| Power | reported | 63.1 mW on the workload at TT | 30b9cf7 SO7 |
-| Testbench, coverage and mutants | all runs pass; 90% lines and branches; mutants caught | bench, gatesim on both netlists, coverage and mutants pass (three mutants survive, listed by sign-off) | 30b9cf7 SO7 |
-| Scan | 16 chains, shift through each | 16 chains of 421 to 422 and 141 flip-flops, all shift (860 cycles) | 30b9cf7 SO7 |
-| Views | every view built and checked | `make views` and `make check-views` pass, 0 misses | 30b9cf7 SO7 |
-| Build time | one session | synthesis to tree 20 min, route 2 h 16 min (24.5 GB peak), ECO 3 min, final stage 4 min, own checks and signoff run 30 min: 3 h 14 min in all on 8 threads | 30b9cf7 SO7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: electrical (slew) open, every other check passed or not applicable | e963ba3 on SO7's build |
+| Core clock, setup at SS with OCV | 1.111 ns, WNS >= 0 | +44.6 ps (+223.5 at TT, +280.4 at FF) on the extracted route, no ECO swap needed | c8dbd6a SO8 |
+| Hold at SS, TT and FF | >= 0 | +2.5 ps at SS; **-2.7 ps at TT, -3.6 ps at FF** on one of 14,074 endpoints (a scan path into a label entry), both modes | c8dbd6a SO8 |
+| Slew at SS | at most 320 ps | no pin over (16 in SO7, 97 in SO5) | c8dbd6a SO8 |
+| Throughput, worst-case event | at most 1,080 cycles | 843 cycles per event (bench workload) | c8dbd6a SO8 |
+| Cells | about 50,000 | 54,922 synthesized at `LABEL_DEPTH` 192; 61,972 placed with buffers, tree, scan and taps | c8dbd6a SO8 |
+| Outline | 4:1, die at most 21,574 um2 | die 293.76 x 73.44 um (21,574 um2), core 276.48 x 69.12 um, 62.5% used (11,874 um2 of cells and memories) | c8dbd6a SO8 |
+| Label region | at most 25% of the length | 24.6% of the length; floorplan check passes on the final layout | c8dbd6a SO8 |
+| Routing | M2 to M7, no marker, no open or short | 0 router markers; lvs and parasitics clean; drc passes beyond the kit's stock classes | c8dbd6a SO8 |
+| Vt mix | SLVT at most 35% of cells | 8.9% (5,494 of 61,972 cells) | c8dbd6a SO8 |
+| Label loop | a write readable four cycles after its read | assertion holds in every bench run; every loop stage meets setup | c8dbd6a SO8 |
+| Clock tree | skew and insertion reported | clk at SS 380.4 ps mean insertion, 126.2 ps skew (the port gate is clocked 50 ps early on purpose); cfg_clk 104.5 ps, 3.4 ps; port skew 42.3 ps | c8dbd6a SO8 |
+| Static IR drop | at most 3% per rail, 1.5 mW a memory | 0.92% (6.44 mV) on VDD, 0.69% (4.8 mV) on VSS | c8dbd6a SO8 |
+| Power | reported | 63.2 mW on the workload at TT | c8dbd6a SO8 |
+| Testbench, coverage and mutants | all runs pass; 90% lines and branches; mutants caught | bench, gatesim on both netlists and coverage pass; 28 of 30 mutants caught (93.3%), 19 of 20 control mutants | c8dbd6a SO8 |
+| Scan | 16 chains, shift through each | 16 chains, all shift (860 cycles) | c8dbd6a SO8 |
+| Views | every view built and checked | not built on SO8; `make views` and `make check-views` passed on SO7 | 30b9cf7 SO7 |
+| Build time | one session | synthesis to tree 16 min, route 1 h 51 min (24.6 GB peak), ECO 3 min, final stage 3.5 min, own checks and signoff run 23 min: 2 h 40 min in all on 8 threads | c8dbd6a SO8 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (hold, one endpoint); 27 checks passed | c8dbd6a SO8 |
 
 ## Status
 
-Release 1.0 is commit 30b9cf7, built as run SO7 (`runs/final_pass.rst`). It is not signed off, because of the
-slew row below, so no `signoff run --release` was made.
+Release 1.0 is commit 30b9cf7, built as run SO7 (`runs/final_pass.rst`). It is not signed off (16 pins over
+the slew limit), so no `signoff run --release` was made. The later clean build SO8 (commit c8dbd6a) closed slew
+and missed hold on one path; it is not a release.
 
 Closed: the specification, interface specification and review table; the reference model with its unit tests;
 the full RTL at `LABEL_DEPTH` 192, frozen at commit 87e8357 (last RTL change 0282a8e; later changes need a
 reason from a report, a review or a failing test, given in the commit and the run record); the testbench with
 all ten runs passing on the RTL and on both netlists; coverage and mutants in CI; constraints for modes `func`
 and `shift`; scan stitching of 16 chains and their shift simulation; the clock trees; a detailed route with no
-marker, lvs and drc clean, on the meshed grid; setup and hold at every corner (run SO7, with the port budgets
-taken on the parasitics, slew and hold repaired again on the global route, and an ECO of threshold swaps);
-the hand-off views and their check; the integration datasheet (`doc/integration.rst`, whose tables of run
-figures are generated by `make datasheet`); one uninterrupted `make signoff` from a clean checkout inside one
-session.
+marker, lvs and drc clean, on the meshed grid; setup at every corner; slew (run SO8: the route stage limits
+each driver's wire to 50 um and repairs slew, setup and hold again on the final global route); the hand-off
+views and their check (on SO7); the integration datasheet (`doc/integration.rst`, whose tables of run figures
+are generated by `make datasheet`, still SO7's); one uninterrupted `make signoff` from a clean checkout inside
+one session.
 
-Open, with figures, in `signoff/pending` and `runs/final_pass.rst`:
+Open, with figures, in `signoff/pending` and `runs/slew_closure.rst`:
 
-- 16 pins at SS miss the slew limit (worst 420.2 ps), on nets that x1 and x2 cells drive between the label
-  file and the lanes. Four attempts have missed them: slew repair at global route without legalising its
-  buffers in the label fence (runs R7 and R8), the full ECO (SO2, 134 pins left; SO3, stopped twice on a pin
-  without access, DRT-1231), a 30% slew margin at placement (SO5, 97 pins left), and a 20% margin on the
-  global route with the fence fixed (SO7, 16 pins left). The full ECO would buffer them, but its detailed
-  route has not finished on this design.
-- Runs SO6 and SO7, clean builds at one commit and thread count up to the tree, read different setup on
-  their first global route (-19.9 and -53.7 ps); what differed was not read.
+- Hold: one scan path, `load/beat_loader/capture_beat[43]` to a label entry's scan input, misses hold by
+  3.6 ps at FF and 2.7 ps at TT in SO8 (it was SO7's worst hold path too, +0.4 ps there). Attempts: the route
+  stage's hold repair on the final global route (+6.8 ps there at a 10 ps margin, and at 20 ps, trial G15), a
+  threshold swap of the path's SL buffer on the extracted route (-1.6 ps, probe HS1). The ECO stage now
+  buffers hold misses on the extracted route and routes them incrementally (commit b6c0308); its first run on
+  SO8's routed database is recorded in `runs/slew_closure.rst`.
+- Runs are not repeatable from the start: an interrupted start at commit c817a16 read other figures after its
+  first global-route repair than SO8 and trial G14 did on the same stages; what differs up to the tree was
+  not read.
 
 ## Repository
 
