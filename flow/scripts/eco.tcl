@@ -286,17 +286,21 @@ proc route_touched {report} {
     -droute_end_iter       $::env(ROUTE_ITERATIONS) \
     -verbose               1
 }
-# The net of the pin that the router names in its last error, if any
-proc net_without_access {} {
-  set log [file join $::env(STAGE_DIR) eco.log]
-  if {![file exists $log]} {
-    return ""
-  }
-  set handle [open $log]
-  set text [read $handle]
-  close $handle
+# The router's messages are caught in a string while it runs, since the
+# stage's log file is written in blocks and does not yet hold the last error
+# when the router stops; they are printed after each attempt.
+proc route_touched_logged {report} {
+  utl::redirectStringBegin
+  set failed [catch {route_touched $report} message]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
+  return [list $failed $message $output]
+}
+
+# The net of the pin that the router names in an error, if any
+proc net_without_access {output} {
   set pin ""
-  foreach {all name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+  foreach {all name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
     set pin [string map {\\ ""} $name]
   }
   if {$pin eq "" || [catch {set net [get_nets -of_objects [get_pins $pin]]}]} {
@@ -312,12 +316,13 @@ if {[dict size $touched]} {
   # name the pin yet, the wires within three rows and three microns of each
   # changed cell are removed instead. A fourth stop ends the stage.
   set attempt 0
-  while {[catch {route_touched $drc_report} message]} {
+  while {[lindex [set result [route_touched_logged $drc_report]] 0]} {
+    lassign $result failed message output
     incr attempt
     if {$attempt > 3} {
       error "eco: detailed routing stopped a fourth time ($message)"
     }
-    set named [net_without_access]
+    set named [net_without_access $output]
     if {$named eq ""} {
       set wider [nets_beside $changed 3.0 0.81]
       puts "eco: detailed routing stopped ($message), no pin named in the log;\
