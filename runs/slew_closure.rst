@@ -245,7 +245,7 @@ the spread, and trial G15 showed that the route stage's hold repair did not rais
 a 20 ps margin.
 
 The ECO stage now inserts hold buffers on the extracted route when hold is missed, and routes their nets
-incrementally with every other wire held (commit b6c0308); a router stop on a pin without access removes that
+incrementally with every other wire held (commits b6c0308 and ea9cd29); a router stop on a pin without access removes that
 pin's net's wire and routes again, as the tool notes for this kit describe. Its first run on SO8's routed
 database (run SO9, a ``make signoff`` at that commit on a copy of SO8's build folder, whose stages up to the
 route are kept by their content stamps) had not ended when this record was written, and is not in it.
