@@ -74,13 +74,17 @@ export MAX_WIRE_LENGTH_UM    := 50
 # latter with 2,966 more buffers and 12 pins over the slew limit.
 export FINAL_HOLD_MARGIN_PS  := 10
 export ECO_SETUP_MARGIN_PS   := 10
-# Hold margin of the ECO's hold buffers, which it inserts only when the
-# extracted route misses hold (run SO8: one scan path, -3.6 ps at FF)
+# Hold buffers in the ECO, inserted only when the extracted route misses hold
+# (run SO8: one scan path, -3.6 ps at FF), and their margin. Off by default:
+# their incremental detailed route on SO8's route (run SO9) went over the
+# whole block again and stopped on pins without access that it had not
+# touched, and did not finish within an hour.
+export ECO_HOLD_BUFFERS      ?= 0
 export ECO_HOLD_MARGIN_PS    := 3
 
 # The ECO's repair: swaps (threshold swaps for setup, which move no pin, with
-# no routing unless the extracted route misses hold, which then gets buffers
-# and their nets routed), or full (slew, setup and hold by any move, with the
+# no routing unless ECO_HOLD_BUFFERS is 1 and the extracted route misses hold,
+# which then gets buffers and their nets routed), or full (slew, setup and hold by any move, with the
 # touched nets routed again). Slew and hold are repaired with margins on the global
 # route, so that the routed database needs threshold swaps alone; the full
 # repair's detailed route stopped twice on a pin left without access (run SO3).
@@ -230,7 +234,8 @@ $(ROUTE_ODB): $(BUILD)/route/inputs.sha
 $(BUILD)/eco/inputs.sha: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/extract.tcl flow/scripts/eco.tcl \
-	  -- $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS)
+	  -- $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) \
+	  $(ECO_HOLD_BUFFERS)
 
 $(ECO_ODB): $(BUILD)/eco/inputs.sha
 	EXTRACT_ODB=$(ROUTE_ODB) EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) -log $(@D)/extract.log flow/scripts/extract.tcl

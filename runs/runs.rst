@@ -439,6 +439,16 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
      - \-
+   * - SO9
+     - ea9cd29
+     - 192
+     - ECO with hold buffers on SO8's route (copy of its build); stopped by hand in the third detailed route attempt after two DRT-1231 stops
+     - +44.6 (extracted, before the buffers)
+     - 0
+     - +2.5 / -3.6 (before the buffers)
+     - \-
+     - 1,941; 1,823 (router, first two passes)
+     - \-
 
 2 Records
 =========
@@ -459,6 +469,6 @@ The records below give the causes, fixes and figures of the runs that decided so
   signoff runs SO4 and SO5.
 - ``final_pass.rst``: E4, G11, SO6 and SO7, the port budgets taken on the parasitics, slew and hold repair on
   the global route, and the clean build SO7.
-- ``slew_closure.rst``: SW1, SW2, G12 to G15, SO8, HD1 and HS1, the causes of SO7's slew misses, the wire
+- ``slew_closure.rst``: SW1, SW2, G12 to G15, SO8, HD1, HS1 and SO9, the causes of SO7's slew misses, the wire
   length limit, slew, setup and hold repaired again on the final global route, the clean build SO8 and its
   one hold miss.

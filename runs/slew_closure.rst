@@ -73,12 +73,12 @@ their box. Two causes show:
   hold repair changed these nets, and no slew repair came after them. SW1's global route read 34 pins over
   the limit at SS in all.
 
-Behind the long nets lies the floorplan: the label fence runs from x 25.22 to 93.31 um, the lanes' band
-from 93.3 to 121.0 um, and the core's west end, 16.6 um wide, west of the fence. The floorplan check counts 130 to
-351 of each lane's 1,125 cells outside the lanes' band on the global placement of commit c8dbd6a's CI
-build; where they lie was not counted, but SO7's five nets show lane cells in the west strip, such as ``gen_lane[0]``'s ``u_second_write`` at x 23.1 um, whose outputs then cross
-the whole fence to the lane's other cells at x 93 to 95 um. No placement fence was put on that strip in
-these runs.
+Behind the long nets lies the floorplan: the label fence runs from x 25.22 to 93.31 um, the lanes' band from
+93.3 to 121.0 um, and the core's west end, 16.6 um wide, west of the fence. The floorplan check counts 130 to
+351 of each lane's 1,125 cells outside the lanes' band on the global placement of commit c8dbd6a's CI build;
+where they lie was not counted, but SO7's five nets show lane cells in the west strip, such as ``gen_lane[0]``'s
+``u_second_write`` at x 23.1 um, whose outputs then cross the whole fence to the lane's other cells at x 93 to
+95 um. No placement fence was put on that strip in these runs.
 
 Of the 4,175 nets whose box is 25 um or more on SO7's extracted route, the five with pins over the limit
 all have boxes of 72 to 86 um and x1 or x2 drivers; nets of that size with strong drivers (``BUFx24``,
@@ -148,22 +148,22 @@ way:
      - +6.8
      - 0
 
-No step overflowed. SO7 lost 9.4 ps of hold at FF between its final global route (+9.8 ps) and its
-extracted route (+0.4 ps); at +6.8 ps the same loss would miss hold. The last hold repair was therefore
-given a margin of its own (``FINAL_HOLD_MARGIN_PS``) and set to 20 ps (commit c817a16). Trial G15 ran that
-stage the same way: the last hold repair found 3,232 endpoints under the margin at SS or FF (SS read
-+0.7 ps at worst before it, FF -24.0 ps), reported that it could not repair all of them within the margin (RSZ-0064), added 2,966 buffers
-(+1.9% area) and ended at +6.8 ps at FF on a label entry's scan input, as G14 did; setup at SS read
-+29.1 ps, and the final global route had 12 pins over the slew limit. The margin went back to 10 ps
-(commit c8dbd6a), which is the route stage of run SO8.
+No step overflowed. SO7 lost 9.4 ps of hold at FF between its final global route (+9.8 ps) and its extracted
+route (+0.4 ps); at +6.8 ps the same loss would miss hold. The last hold repair was therefore given a margin of
+its own (``FINAL_HOLD_MARGIN_PS``) and set to 20 ps (commit c817a16). Trial G15 ran that stage the same way: the
+last hold repair found 3,232 endpoints under the margin at SS or FF (SS read +0.7 ps at worst before it, FF
+-24.0 ps), reported that it could not repair all of them within the margin (RSZ-0064), added 2,966 buffers
+(+1.9% area) and ended at +6.8 ps at FF on a label entry's scan input, as G14 did; setup at SS read +29.1 ps,
+and the final global route had 12 pins over the slew limit. The margin went back to 10 ps (commit c8dbd6a),
+which is the route stage of run SO8.
 
 4 Run SO8
 =========
 
 SO8 is one uninterrupted ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record`` from a fresh clone
-with an empty build folder at commit c8dbd6a, started at 16:09 and ended at 18:49 UTC (2 h 40 min). Three earlier
-starts at commits caf601a, f1e9630 and 86f1b74 were stopped by hand in their route stage, when trials G12 to
-G15 changed the route stage; none of them reached detailed routing.
+with an empty build folder at commit c8dbd6a, started at 16:09 and ended at 18:49 UTC (2 h 40 min). Three
+earlier starts at commits caf601a, f1e9630 and 86f1b74 were stopped by hand in their route stage, when trials
+G12 to G15 changed the route stage; none of them reached detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +244,30 @@ the median moved by -0.8 ps, the extremes by -12.5 and +8.0 ps. The worst extrac
 the spread, and trial G15 showed that the route stage's hold repair did not raise FF beyond +6.8 ps even with
 a 20 ps margin.
 
-The ECO stage now inserts hold buffers on the extracted route when hold is missed, and routes their nets
-incrementally with every other wire held (commits b6c0308 and ea9cd29); a router stop on a pin without access removes that
-pin's net's wire and routes again, as the tool notes for this kit describe. Its first run on SO8's routed
-database (run SO9, a ``make signoff`` at that commit on a copy of SO8's build folder, whose stages up to the
-route are kept by their content stamps) had not ended when this record was written, and is not in it.
+The ECO stage can now insert hold buffers on the extracted route when hold is missed, and route their nets
+incrementally with every other wire held (commits b6c0308 and ea9cd29); a router stop on a pin without access
+removes that pin's net's wire and routes again, as the tool notes for this kit describe. Run SO9 tried it on
+SO8's routed database: ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record`` at commit ea9cd29 in a
+copy of SO8's build folder, whose stages up to the route were kept by their content stamps.
+
+- The ECO read hold at FF -3.6 ps with the test inputs free and inserted 6 hold buffers (6 endpoints under
+  its 3 ps margin); 119 nets were touched, 107 wires removed.
+- First routing attempt: DRT-1231 on ``group/u_label_file/gen_entry[1].stored_label[3]``'s scan input in the
+  first pass, about 10 minutes in. (A start at b6c0308 stopped there too, found no pin named in the stage log,
+  which is written in blocks, and removed 288 wires nearby; it was stopped by hand, and ea9cd29 catches the
+  router's messages instead.)
+- Second attempt, with that net's wire removed: the router worked over the whole block, 1,941 markers after
+  its first pass (15 min 35 s) and 1,823 after its second (16 min 11 s), 24.7 GB, then DRT-1231 on
+  ``registers/event_count[19]``'s D input, a pin that the ECO had not touched.
+- The third attempt was stopped by hand about an hour after the ECO began, since it could not end with a
+  signoff run inside the session. SO9 gave no database and no sign-off figure.
+
+The hold buffers are therefore off by default (``ECO_HOLD_BUFFERS`` = 0, in the commit that adds this
+paragraph), and the ECO stage reports a hold miss and leaves it, as SO8's did; the stage at that commit,
+run by hand on SO8's route (4 threads), read -3.6 ps at FF, inserted nothing, routed nothing and ended
+normally. SO3's full ECO showed the same
+behaviour of the router on this design: a whole-block rework and a stop on a pin that the changes did not
+touch.
 
 6 Not Checked
 =============

@@ -131,9 +131,16 @@ if {$::env(ECO_REPAIR) eq "swaps"} {
   # A hold miss on the extracted route gets buffers, which are routed below.
   # The route stage repairs hold on the global route with a margin, and the
   # extraction still read one scan path 3.6 ps short at FF in run SO8.
+  # The buffers are off unless ECO_HOLD_BUFFERS is 1: on SO8's route (run
+  # SO9) their detailed route worked over the whole block again (1,941 and
+  # 1,823 markers in its first passes) and stopped twice on pins without
+  # access that it had not touched, and was stopped after an hour.
   set worst_hold [worst_hold_with_test_inputs_free]
   puts "eco: worst hold slack [format %.1f $worst_hold] ps with the test inputs free"
-  if {$worst_hold < 0} {
+  if {$worst_hold < 0 && !$::env(ECO_HOLD_BUFFERS)} {
+    puts "eco: hold is missed, and hold buffers are off (ECO_HOLD_BUFFERS)"
+  }
+  if {$worst_hold < 0 && $::env(ECO_HOLD_BUFFERS)} {
     set cells_before [llength [$block getInsts]]
     repair_hold_with_test_inputs_free $::env(ECO_HOLD_MARGIN_PS)
     set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]

@@ -66,9 +66,11 @@ Open, with figures, in `signoff/pending` and `runs/slew_closure.rst`:
 - Hold: one scan path, `load/beat_loader/capture_beat[43]` to a label entry's scan input, misses hold by
   3.6 ps at FF and 2.7 ps at TT in SO8 (it was SO7's worst hold path too, +0.4 ps there). Attempts: the route
   stage's hold repair on the final global route (+6.8 ps there at a 10 ps margin, and at 20 ps, trial G15), a
-  threshold swap of the path's SL buffer on the extracted route (-1.6 ps, probe HS1). The ECO stage now
-  buffers hold misses on the extracted route and routes them incrementally (commits b6c0308 and ea9cd29); its
-  first run on SO8's routed database had not ended when this was written, so no figure of it is given here.
+  threshold swap of the path's SL buffer on the extracted route (-1.6 ps, probe HS1), and hold buffers in the
+  ECO on SO8's routed database (run SO9: 6 buffers, whose incremental detailed route worked over the whole
+  block, 1,941 and 1,823 markers in its first passes, stopped twice with DRT-1231 on pins it had not touched,
+  and was stopped by hand after an hour). The ECO's hold buffers stay in the flow, off by default
+  (`ECO_HOLD_BUFFERS`).
 - Runs are not repeatable from the start: an interrupted start at commit c817a16 read other figures after its
   first global-route repair than SO8 and trial G14 did on the same stages; what differs up to the tree was
   not read.
