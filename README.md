@@ -70,7 +70,11 @@ Open, with figures, in `signoff/pending` and `runs/slew_closure.rst`:
   ECO on SO8's routed database (run SO9: 6 buffers, whose incremental detailed route worked over the whole
   block, 1,941 and 1,823 markers in its first passes, stopped twice with DRT-1231 on pins it had not touched,
   and was stopped by hand after an hour). The ECO's hold buffers stay in the flow, off by default
-  (`ECO_HOLD_BUFFERS`).
+  (`ECO_HOLD_BUFFERS`). What limits it: the global-route estimate of hold at FF scatters by up to 12.5 ps
+  per endpoint against the extraction (probe HD1), more than the route stage's margin covers, and the detailed
+  router does not route a few ECO buffers on this routed block without reworking all of it. The path crosses
+  from the loader to the label file, whose long crossing nets also come from lane cells placed west of the
+  label fence; a fence on that strip has not been tried.
 - Runs are not repeatable from the start: an interrupted start at commit c817a16 read other figures after its
   first global-route repair than SO8 and trial G14 did on the same stages; what differs up to the tree was
   not read.
