@@ -81,6 +81,9 @@ export ECO_SETUP_MARGIN_PS   := 10
 # touched, and did not finish within an hour.
 export ECO_HOLD_BUFFERS      ?= 0
 export ECO_HOLD_MARGIN_PS    := 3
+# Hold repair in the ECO by threshold swaps on the data path and the capture
+# and launch clock branches, which move no pin and need no routing
+export ECO_HOLD_SWAPS        ?= 1
 
 # The ECO's repair: swaps (threshold swaps for setup, which move no pin, with
 # no routing unless ECO_HOLD_BUFFERS is 1 and the extracted route misses hold,
@@ -235,7 +238,7 @@ $(BUILD)/eco/inputs.sha: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/extract.tcl flow/scripts/eco.tcl \
 	  -- $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) \
-	  $(ECO_HOLD_BUFFERS)
+	  $(ECO_HOLD_BUFFERS) $(ECO_HOLD_SWAPS)
 
 $(ECO_ODB): $(BUILD)/eco/inputs.sha
 	EXTRACT_ODB=$(ROUTE_ODB) EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) -log $(@D)/extract.log flow/scripts/extract.tcl

@@ -121,13 +121,205 @@ proc worst_hold_with_test_inputs_free {} {
   return $worst
 }
 
+# ============================================================================
+# Hold repair by threshold swaps
+# ============================================================================
+
+# The global route's estimate misjudges hold on paths that leave one branch of
+# the clock tree for another: on run SO8's one hold miss (a scan path from the
+# loader into a label entry) it read +26.6 ps at FF, and the extracted route
+# -3.6 ps, since the launch clock's leaf wire and the data wires came out
+# lighter than estimated. So hold misses on the extracted route are repaired
+# here by threshold swaps, which move no pin and need no new wire:
+#   - a data path cell in SL is swapped to its slower L twin;
+#   - a clock buffer or gate that only the capture register's clock passes
+#     (not the launch register's) goes from L to SL, and one that only the
+#     launch clock passes from SL to L: the capture edge comes earlier, or
+#     the launch edge later.
+# Registers are never swapped. A swap stands only if the endpoint's hold
+# slack rises, the worst hold slack and the total negative hold slack at SS
+# and FF get no worse, and the worst setup slack at SS stays at or above the
+# lower of its value before the swaps and the ECO's setup margin; otherwise it
+# is undone. Hold is timed with the test inputs free, as sign-off's two modes
+# time it between them, and setup with them held at 0, as the flow times it.
+
+# The clock cells from a register's clock pin up to the clock port, nearest
+# first, as database instances
+proc clock_cells_of {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set iterm [$cell findITerm A]
+    } elseif {[regexp {^ICG} $master]} {
+      set iterm [$cell findITerm CLK]
+    } else {
+      error "eco: clock cell [$cell getName] ($master) of unknown kind"
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+
+proc threshold_twin {master flavour} {
+  set base [regsub {_(L|R|SL)$} $master {}]
+  set twin [get_lib_cells -quiet */${base}_$flavour]
+  if {[llength $twin] == 0} {
+    return ""
+  }
+  return [lindex $twin 0]
+}
+
+proc hold_state {} {
+  set worst {}
+  set tns 0.0
+  foreach scene {ss ff} {
+    lappend worst [sta::worst_slack -min -scene $scene]
+    set tns [expr {$tns + [sta::total_negative_slack -min -scene $scene]}]
+  }
+  return [list [tcl::mathfunc::min {*}$worst] $tns]
+}
+
+proc endpoint_hold {pin_name} {
+  return [get_property [get_pins $pin_name] slack_min]
+}
+
+# Swap candidates of one hold path: {instance name, flavour to swap to}
+proc hold_swap_candidates {start end data_pins} {
+  set candidates {}
+  foreach pin_name $data_pins {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set ref  [get_property $inst ref_name]
+    if {[regexp {_SL$} $ref] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $ref]} {
+      lappend candidates [list [get_full_name $inst] L]
+    }
+  }
+  set capture [sta::sta_to_db_inst [get_cells -of_objects [get_pins $end]]]
+  set launch  [sta::sta_to_db_inst [get_cells -of_objects [get_pins $start]]]
+  set capture_clock [clock_cells_of $capture]
+  set launch_clock  [clock_cells_of $launch]
+  foreach cell $capture_clock {
+    if {$cell ni $launch_clock && [regexp {_L$} [[$cell getMaster] getName]]} {
+      lappend candidates [list [$cell getName] SL]
+    }
+  }
+  foreach cell $launch_clock {
+    if {$cell ni $capture_clock && [regexp {_SL$} [[$cell getMaster] getName]]} {
+      lappend candidates [list [$cell getName] L]
+    }
+  }
+  return $candidates
+}
+
+# Worst setup slack at SS with the test inputs held at 0, as the flow times
+# setup (the shift mode's setup is timed at its own period); they are freed
+# again afterwards
+proc worst_setup_with_test_inputs_held {} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_inputs
+  set worst [sta::worst_slack -max -scene ss]
+  unset_case_analysis $test_inputs
+  return $worst
+}
+
+proc repair_hold_by_swaps {margin_ps setup_margin_ps} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set setup_floor [expr {min([sta::worst_slack -max -scene ss], $setup_margin_ps)}]
+  unset_case_analysis $test_inputs
+  set swapped [dict create]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # The paths are read out first, since a later timing query frees them
+    set found {}
+    foreach scene {ff ss} {
+      foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
+        set pins {}
+        foreach point [get_property $path points] {
+          lappend pins [get_full_name [get_property $point pin]]
+        }
+        lappend found [list [get_full_name [get_property $path startpoint]] \
+                            [get_full_name [get_property $path endpoint]] \
+                            [get_property $path slack] $scene $pins]
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    set accepted 0
+    foreach entry $found {
+      lassign $entry start end slack scene pins
+      if {[endpoint_hold $end] >= $margin_ps} {
+        continue
+      }
+      if {[string first / $start] < 0} {
+        puts "eco: hold path from port $start to $end has no swap"
+        continue
+      }
+      foreach candidate [hold_swap_candidates $start $end $pins] {
+        lassign $candidate name flavour
+        if {[dict exists $swapped $name]} {
+          continue
+        }
+        set inst   [get_cells $name]
+        set master [get_property $inst ref_name]
+        set twin   [threshold_twin $master $flavour]
+        if {$twin eq ""} {
+          continue
+        }
+        lassign [hold_state] worst_before tns_before
+        set end_before [endpoint_hold $end]
+        replace_cell $inst $twin
+        lassign [hold_state] worst_after tns_after
+        set end_after [endpoint_hold $end]
+        set setup_after [worst_setup_with_test_inputs_held]
+        if {$end_after > $end_before + 0.05 && $worst_after >= $worst_before - 0.01
+            && $tns_after >= $tns_before - 0.01 && $setup_after >= $setup_floor} {
+          dict set swapped $name [list $master [get_name $twin]]
+          incr accepted
+          puts [format "eco: %s %s -> %s for hold at %s on %s: %.1f -> %.1f ps, worst setup at SS %.1f ps" \
+                  $name $master [get_name $twin] $scene $end $end_before $end_after $setup_after]
+        } else {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        }
+        if {$end_after >= $margin_ps} {
+          break
+        }
+      }
+    }
+    if {$accepted == 0} {
+      break
+    }
+  }
+  set_case_analysis 0 $test_inputs
+  return [dict size $swapped]
+}
+
 set hold_buffers 0
 if {$::env(ECO_REPAIR) eq "swaps"} {
   set held [hold_wires]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 \
     -sequence vt_swap -skip_last_gasp
-  restore_wires $held
   report_corner_slack "eco after threshold swaps"
+  if {$::env(ECO_HOLD_SWAPS)} {
+    set hold_swaps [repair_hold_by_swaps $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_SETUP_MARGIN_PS)]
+    puts "eco: $hold_swaps threshold swaps for hold"
+    report_corner_slack "eco after threshold swaps for hold"
+  }
+  restore_wires $held
   # A hold miss on the extracted route gets buffers, which are routed below.
   # The route stage repairs hold on the global route with a margin, and the
   # extraction still read one scan path 3.6 ps short at FF in run SO8.
