@@ -61,8 +61,12 @@ module DFFHQNx{size}_ASAP7_75t_{flavour} (QN, D, CLK);
   always @(posedge CLK) QN <= !D;
 endmodule
 """)
+        # The clock gate's model, for each flavour: the ECO's hold repair can
+        # swap a gate from L to SL
+        with open(os.path.join(root, "tb", "ICGx1_ASAP7_75t_L.v")) as handle:
+            output.write(handle.read().replace("module ICGx1_ASAP7_75t_L ",
+                                               f"module ICGx1_ASAP7_75t_{flavour} "))
     sources.append(target)
-sources.append(os.path.join(root, "tb", "ICGx1_ASAP7_75t_L.v"))
 
 # Memories are outside the chains: their ports alone
 stubs = os.path.join(work, "memories.v")
