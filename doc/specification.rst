@@ -733,6 +733,7 @@ The RTL is frozen at commit 87e8357, whose RTL last changed in commit 0282a8e. F
 20 Release
 ==========
 
-Release 1.0 is commit 30b9cf7, built from a clean checkout as run SO7 on the frozen RTL. It is not signed off,
-because 16 pins at SS and 7 at TT are over the 320 ps slew limit. Every other sign-off check of that build
-passed or did not apply. The open item and its figures are kept in the sign-off's pending list.
+Release 1.1 (tag v1.1) is built from a clean checkout as run SO11 on the frozen RTL. It is signed off:
+sign-off with the release bars ended SIGNOFF PASS on its build, and the sign-off's pending list holds no item.
+Release 1.0 (commit 30b9cf7, run SO7) was not signed off, because 16 pins at SS and 7 at TT were over the
+320 ps slew limit.

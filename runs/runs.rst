@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7 and SO8 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10 and SO11 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -449,6 +449,46 @@ core. A dash means that the stage does not give the figure.
      - \-
      - 1,941; 1,823 (router, first two passes)
      - \-
+   * - HD2
+     - c8dbd6a
+     - 192
+     - probe: SO8's failing hold path at FF on a new global route of its saved database and on its extracted route, 4 threads each
+     - \-
+     - \-
+     - +26.6 (global route) / -3.6 (extracted), FF only
+     - \-
+     - \-
+     - \-
+   * - SO10
+     - 1c6e671
+     - 192
+     - ECO with hold repair by threshold swaps (ten swaps), final stage, own checks and whole signoff run on SO8's route (copy of its build), 4 threads
+     - +44.6
+     - 0
+     - +3.6 / +3.5 (TT +4.9)
+     - \-
+     - 0
+     - 11,874 (62.5%)
+   * - CT1
+     - 1c6e671
+     - 192
+     - probe: the tree stage twice from SO8's scan database at 3 threads, and its mirroring four times at 7 threads, databases compared
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - byte for byte equal
+   * - SO11
+     - 1c6e671, 3088531
+     - 192
+     - clean build with the ECO's hold swaps (seven); route, ECO, final, whole signoff run, recorded; SIGNOFF PASS; its scan shift simulation needed the SL clock gate model of 1670a71 (run afterwards, passed)
+     - +26.5
+     - 0
+     - +12.1 / +3.0 (TT +8.1)
+     - 0
+     - 0
+     - 11,875 (62.6%)
 
 2 Records
 =========
@@ -472,3 +512,5 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``slew_closure.rst``: SW1, SW2, G12 to G15, SO8, HD1, HS1 and SO9, the causes of SO7's slew misses, the wire
   length limit, slew, setup and hold repaired again on the final global route, the clean build SO8 and its
   one hold miss.
+- ``hold_closure.rst``: HD2, SO10 and SO11, the cause of SO8's hold miss, hold repair by threshold swaps in
+  the ECO, and the clean build SO11.
