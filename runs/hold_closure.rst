@@ -1,10 +1,10 @@
 .. ============================================================================
-.. hold_closure.rst: run SO8's hold miss, hold repair by threshold swaps, SO10, SO11
+.. hold_closure.rst: run SO8's hold miss, hold repair by threshold swaps, SO10 to SO12
 .. ============================================================================
 
-==================================================================
-Run Record: Hold on the Extracted Route, Threshold Swaps, SO10, SO11
-==================================================================
+=====================================================================
+Run Record: Hold on the Extracted Route, Threshold Swaps, SO10 to SO12
+=====================================================================
 
 1 The Hold Miss of SO8
 ======================
@@ -232,7 +232,20 @@ found. The interrupted start at commit c817a16 (``slew_closure.rst``) read the f
 after the route stage's first repair (+12.2 ps setup at SS, +3.6 ps hold at FF), and SO7, SO8 and trial
 G14 the others (+30.8 and +4.9 ps): two outcomes of the tree stage have been seen.
 
-6 Views, Datasheet and Release 1.1
+6 Run SO12
+==========
+
+SO12 is one uninterrupted ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record`` from a fresh clone
+with an empty build folder at commit 1670a71, nothing changed in the clone while it ran, started at 00:08 UTC
+and ended at 02:47 (2 h 39 min: synthesis to tree 14 min, route 6,590 s at 24.8 GB, ECO 344 s, final stage
+221 s, own checks and signoff run about 26 min; the route shared the machine with the work of section 7 on
+CPUs 8 to 14). Its tree, routed and final databases and its final netlist are byte for byte SO11's, and so
+are its ``signoff.csv`` and clock report: the route ran the same markers, and the ECO made the same seven
+swaps. Every own check passed (clock report; scan shift, 16 chains in 860 cycles; four-state simulation;
+floorplan check, every target met), and sign-off ended **SIGNOFF PASS** with 28 checks passed; ``make``
+returned 0.
+
+7 Views, Datasheet and Release 1.1
 ==================================
 
 In SO11's build folder at commit 1670a71, on CPUs 8 to 14 while run SO12 ran on CPUs 0 to 7: ``make views
@@ -241,7 +254,7 @@ RUN=SO11 COMMIT=1670a71`` wrote the datasheet's tables; ``make picture`` drew ``
 ``signoff run signoff/vertex_grouper.toml -j 7 --release`` into a folder of its own ended SIGNOFF PASS with
 29 checks passed (record included). Release 1.1 is tagged on the commit that adds these records.
 
-7 Not Checked
+8 Not Checked
 =============
 
 The swaps are judged on the ECO stage's extraction at SS and FF; TT is timed by sign-off alone. HD2 read one

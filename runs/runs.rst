@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10 and SO11 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11 and SO12 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -489,6 +489,16 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - 11,875 (62.6%)
+   * - SO12
+     - 1670a71
+     - 192
+     - clean build, whole signoff run, recorded; tree, route and final databases byte for byte SO11's; every own check passed; SIGNOFF PASS
+     - +26.5
+     - 0
+     - +12.1 / +3.0 (TT +8.1)
+     - 0
+     - 0
+     - 11,875 (62.6%)
 
 2 Records
 =========
@@ -512,5 +522,5 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``slew_closure.rst``: SW1, SW2, G12 to G15, SO8, HD1, HS1 and SO9, the causes of SO7's slew misses, the wire
   length limit, slew, setup and hold repaired again on the final global route, the clean build SO8 and its
   one hold miss.
-- ``hold_closure.rst``: HD2, SO10 and SO11, the cause of SO8's hold miss, hold repair by threshold swaps in
-  the ECO, and the clean build SO11.
+- ``hold_closure.rst``: HD2, SO10, CT1, SO11 and SO12, the cause of SO8's hold miss, hold repair by threshold
+  swaps in the ECO, the clean builds SO11 and SO12, and release 1.1.

@@ -15,14 +15,14 @@ accumulators are on the east end.
 
 ## Targets and measured results
 
-The table below compares the specification's targets with the figures of run SO11: one uninterrupted
-`make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder,
-started at commit 1c6e671 (`runs/hold_closure.rst`; the clone was fast-forwarded to 3088531, which only
-removes the pending slack row, while its route ran). Each figure names its commit and run (see
-`runs/runs.rst`). Sign-off ended **SIGNOFF PASS** with 28 checks passed. Of the own checks, the scan shift
-simulation stopped in SO11 on a missing model of the SL clock gate that the ECO's hold repair had swapped in;
-with the model added (commit 1670a71) it passed on SO11's final netlist, run by hand afterwards. Release 1.1
-is SO11's build at commit 1670a71 (section Status).
+The table below compares the specification's targets with the figures of run SO12: one uninterrupted
+`make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder at
+commit 1670a71, 2 h 39 min, which ended **SIGNOFF PASS** with 28 checks passed and every own check passing
+(`runs/hold_closure.rst`). Its tree, routed and final databases are byte for byte those of the earlier clean
+build SO11 (started at commit 1c6e671), so the figures are both runs'; the table names SO11 where the figure
+was first read. SO11 also ended SIGNOFF PASS, but its scan shift simulation stopped on a missing model of the
+SL clock gate that the ECO's hold repair swaps in, which commit 1670a71 added. Each figure names its commit and
+run (see `runs/runs.rst`). Release 1.1 is that build (section Status).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -40,19 +40,19 @@ is SO11's build at commit 1670a71 (section Status).
 | Static IR drop | at most 3% per rail, 1.5 mW a memory | 0.92% (6.44 mV) on VDD, 0.69% (4.8 mV) on VSS | 1c6e671 SO11 |
 | Power | reported | 63.2 mW on the workload at TT | 1c6e671 SO11 |
 | Testbench, coverage and mutants | all runs pass; 90% lines and branches; mutants caught | bench, gatesim on both netlists and coverage pass; 28 of 30 mutants caught (93.3%), 19 of 20 control mutants | 1c6e671 SO11 |
-| Scan | 16 chains, shift through each | 16 chains, all shift (860 cycles), on SO11's final netlist with the bench of 1670a71 | 1670a71 SO11 |
+| Scan | 16 chains, shift through each | 16 chains, all shift (860 cycles) | 1670a71 SO12 |
 | Views | every view built and checked | `make views` and `make check-views` pass on SO11 (0 misses) | 1670a71 SO11 |
-| Build time | one session | synthesis to tree 14 min, route 1 h 43 min (24.7 GB peak), ECO 5.5 min, final stage 3.4 min, own checks and signoff run 21 min: 2 h 31 min in all on 8 threads | 1c6e671 SO11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 3088531 SO11 |
+| Build time | one session | synthesis to tree 14 min, route 1 h 43 min (24.7 GB peak), ECO 5.5 min, final stage 3.4 min, own checks and signoff run 21 min: 2 h 31 min in all on 8 threads (SO12: 2 h 39 min, its route sharing the machine) | 1c6e671 SO11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, every own check passing; recorded | 1670a71 SO12 |
 
 ## Status
 
 Release 1.1 (tag v1.1) is signed off: the design of run SO11's build, whose flow inputs are unchanged from
 commit 1c6e671 to 1670a71, with its views, datasheet tables and records. `signoff run
 signoff/vertex_grouper.toml --release` on SO11's build at 1670a71 ended SIGNOFF PASS with 29 checks passed
-(record included; frozen, antenna, rebuilt, levels and faults not applicable). Release 1.0 (commit 30b9cf7,
-run SO7) was not signed off (16 pins over the slew limit). Run SO12, a clean build at 1670a71, checks that
-one uninterrupted `make signoff` there passes every own check as well.
+(record included; frozen, antenna, rebuilt, levels and faults not applicable). Run SO12, a clean build at
+1670a71, rebuilt the same final database byte for byte and passed sign-off and every own check. Release 1.0
+(commit 30b9cf7, run SO7) was not signed off (16 pins over the slew limit).
 
 Closed: the specification, interface specification and review table; the reference model with its unit tests;
 the full RTL at `LABEL_DEPTH` 192, frozen at commit 87e8357 (last RTL change 0282a8e; later changes need a
