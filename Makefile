@@ -181,7 +181,7 @@ $(GLOBAL_PLACE_ODB): $(BUILD)/place/global_inputs.sha
 	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/global_place.log flow/scripts/global_place.tcl
 
 PLACE_INPUTS := $(GLOBAL_PLACE_ODB) $(FUNC_SDC) flow/scripts/load.tcl \
-                flow/scripts/place.tcl flow/scripts/checks.tcl
+                flow/scripts/place.tcl flow/scripts/mirror.tcl flow/scripts/checks.tcl
 PLACE_VARS   := $(SS_LIBS) $(MACRO_LIBS) $(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(MIN_SIGNAL_LAYER) \
                 $(MAX_SIGNAL_LAYER) $(CELL_PAD_SITES)
 
@@ -211,7 +211,7 @@ BACKEND_VARS := $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SETUP_MA
 
 # Scan chains are stitched on the placed design, then the trees are built
 CTS_INPUTS := $(PLACE_ODB) $(SYNTH_V) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/hierarchy.py \
-              flow/scripts/scan_stitch.py flow/scripts/cts.tcl
+              flow/scripts/scan_stitch.py flow/scripts/cts.tcl flow/scripts/mirror.tcl
 
 $(BUILD)/cts/inputs.sha: $(PLACE_ODB) FORCE
 	@mkdir -p $(@D)

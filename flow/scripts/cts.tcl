@@ -257,7 +257,7 @@ repair_hold_with_test_inputs_free $hold_margin_ps
 
 join_label_region
 detailed_placement
-optimize_mirroring
+optimize_mirroring_alone
 check_placement -verbose
 
 global_connect

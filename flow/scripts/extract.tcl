@@ -9,4 +9,4 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 read_db $::env(EXTRACT_ODB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-write_spef $::env(EXTRACT_SPEF)
+write_spef_dated $::env(EXTRACT_SPEF)

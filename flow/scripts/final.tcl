@@ -56,7 +56,7 @@ exec klayout -zz \
 # One set of extraction rules serves both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-write_spef $final.spef
+write_spef_dated $final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $final.spef
 }

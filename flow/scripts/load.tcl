@@ -76,6 +76,57 @@ proc settle_label_region {} {
   puts "settle_label_region: $joined cells joined, $moved cells moved out"
 }
 
+# optimize_mirroring visits its candidates in an order taken from a hash table
+# keyed by net addresses, and after threaded steps the heap differs from run to
+# run: one tree stage in two mirrored one cell more from the same database
+# (probe CT2). It therefore runs on a copy of the database in a new session on
+# one thread, where the order repeats, and its orientations are brought back.
+proc optimize_mirroring_alone {} {
+  set copy    [file join $::env(STAGE_DIR) unmirrored.odb]
+  set orients [file join $::env(STAGE_DIR) mirrored.txt]
+  write_db $copy
+  set ::env(MIRROR_DB)      $copy
+  set ::env(MIRROR_ORIENTS) $orients
+  exec -ignorestderr [info nameofexecutable] -no_init -no_splash -exit -threads 1 \
+    -log [file join $::env(STAGE_DIR) mirror.log] $::env(FLOW_SCRIPTS)/mirror.tcl
+
+  set block   [ord::get_db_block]
+  set handle  [open $orients]
+  set changed 0
+  while {[gets $handle line] >= 0} {
+    lassign $line name orient
+    set inst [$block findInst $name]
+    if {[$inst getOrient] ne $orient} {
+      $inst setLocationOrient $orient
+      incr changed
+    }
+  }
+  close $handle
+  puts "optimize_mirroring_alone: $changed cells mirrored"
+}
+
+# write_spef dates its header with the time of writing. The date is taken from
+# SOURCE_DATE_EPOCH instead (0 when unset), so that a rebuild repeats exactly.
+proc write_spef_dated {file} {
+  write_spef $file.undated
+  set epoch [expr {[info exists ::env(SOURCE_DATE_EPOCH)] ? $::env(SOURCE_DATE_EPOCH) : 0}]
+  set date  [clock format $epoch -gmt 1 -format {%H:%M:%S %A %B %d, %Y}]
+  set input  [open $file.undated]
+  set output [open $file w]
+  while {[gets $input line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+      set line "*DATE \"$date\""
+      puts $output $line
+      fcopy $input $output
+      break
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $file.undated
+}
+
 # Cells kept out of repair, as in synthesis. Legalisation keeps a free site
 # east of each cell, because abutting cells' M1 pins crowd the M2 access above
 # them: most of the first route's markers were M2 end-of-line faults among the

@@ -43,7 +43,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 global_connect
 settle_label_region
 detailed_placement
-optimize_mirroring
+optimize_mirroring_alone
 check_placement -verbose
 
 global_connect

@@ -50,6 +50,9 @@ for cell in merged.each_cell():
         print(f"stream: ERROR {cell.name} is not placed under {top.name}")
         errors += 1
 
-merged.write(output_gds)
+# No dates in the library and structure headers, so that a rebuild repeats
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(output_gds, options)
 print(f"stream: {output_gds} written, {errors} errors")
 sys.exit(1 if errors else 0)
