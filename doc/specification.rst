@@ -379,6 +379,66 @@ The core clock has one tree from the ``clk`` pin at the middle of the north edge
 
 Each unit has a clock gate on its enable, and each label entry is written through a separate clock gate. The gates are instances of the wrapper ``clock_gate`` around ``ICGx1_ASAP7_75t_L`` (ports ``clk``, ``enable``, ``test_enable`` and ``gated_clk``). Each gate's enable is ORed with its domain's internal reset, so that a synchronous reset reaches the flip-flops behind a closed gate (DR-5). Its test enable is ``scan_en``.
 
+Out of reset and with ``scan_en`` low, every gate but the loader's capture gate is closed while its unit has no work. The capture gate follows ``track_ready``, because the capture register must take a beat in every cycle after ``track_ready`` was high, so it stays open while the loader waits for beats. S1 is held while the edge writer stores a beat's edges in its extra cycles (section 5.4). The gates, their enable terms besides the reset, and when each is closed are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Gate
+     - Enable terms
+     - Closed while
+   * - ``registers.u_config_gate``
+     - register write served
+     - no register write is served
+   * - ``registers.u_counter_gate``
+     - header sent, framing error, non-converged event, overflow event
+     - no status pulse
+   * - ``load.beat_loader.capture_gate``
+     - ``track_ready``
+     - ``track_ready`` is low (open while idle)
+   * - ``load.beat_loader.skid_gate``
+     - beat taken, beat in the skid buffer
+     - no beat is taken or buffered
+   * - ``load.beat_loader.token_gate``
+     - beat at the head of the loader or beat token out, unless S1 is held
+     - no beat at the head and no token, or S1 is held
+   * - ``load.beat_loader.write_gate``
+     - beat at the head unless S1 is held, track buffer write, framing error
+     - none of these
+   * - ``load.pair_finder.finder_gate``
+     - beat token or found beat, unless S1 is held
+     - no token and no found beat, or S1 is held
+   * - ``load.bank_writer.rank_gate``
+     - found or ranked beat, unless S1 is held
+     - no found and no ranked beat, or S1 is held
+   * - ``load.bank_writer.write_gate``
+     - ranked beat, edge writes left or in the bank ports, end of event
+     - none of these
+   * - ``group.u_lane_gate``
+     - sweep active
+     - no sweep runs
+   * - ``group.u_compactor_gate``
+     - initialisation, end of the sweeps, compaction
+     - S2 is not initialising or compacting
+   * - ``group.u_association_gate``
+     - end of compaction, association
+     - S2 is not associating
+   * - ``group.u_label_file.u_port_gate``
+     - S2 busy
+     - S2 is idle
+   * - ``group.u_label_file.gen_entry[n].u_entry_gate``
+     - write to entry n, initialisation
+     - entry n is not written
+   * - ``emit.u_clock_gate``
+     - S3 busy, S3 start, port reset
+     - S3 is idle
+   * - ``sequencer.sequencer_gate``
+     - start or end of a stage, accumulator grant, pass or release, header sent
+     - no hand-over takes place
+
+The emit gate also opens on the port reset, one cycle before the unit reset, so that ``result_valid`` is cleared first (section 14.1). The block is idle once it is out of reset, every event that it has started has sent its last result word, and for the last 32 cycles ``track_valid`` has been low and no register write has been requested. Every gate but the capture gate is then closed. A register read opens no gate.
+
 The register domain holds only the port handshake. The crossings between the domains are listed in the following table.
 
 .. list-table::

@@ -85,3 +85,15 @@ reason = "track_ready counts the beat in flight, so no beat is taken while both 
 module = "result_formatter"
 text   = ["state <= track_total != 9'd0 ? ASSOCIATION : FINISH"]
 reason = "a vertex holds at least two tracks, so an event with vertex records never has a track count of zero"
+
+# ============================================================================
+# Idle clock gates
+# ============================================================================
+
+# The watch of the gate cells reaches inside the design, so it has a bench
+# build of its own
+[[extra_bench]]
+top      = "vertex_grouper_tb"
+files    = ["sim/fakeram7_128x64.sv", "sim/fakeregfile_128x64.sv", "sim/fakeregfile_64x64.sv", "tb/vertex_grouper_tb.sv"]
+defines  = ["IDLE_GATE_WATCH"]
+plusargs = ["+test=workload", "+test=framing", "+test=reset_both"]

@@ -1563,6 +1563,58 @@ module vertex_grouper_tb;
   endtask
 
   // ==========================================================================
+  // Idle clock gates
+  // ==========================================================================
+
+  // The block is idle once every started event has been answered and the ports have been quiet
+  // for QUIET_CYCLES, out of reset. A register read counts as quiet, because it opens no gate. The
+  // flag changes on the falling edge, so it is steady at every gated clock edge.
+  int     idle_cycles   = 0;
+  bit     block_idle    = 1'b0;
+  int     gates_watched = 0;
+  longint idle_checked  = 0;
+
+  always @(posedge clk) begin : idle_monitor
+    if (ports_armed && !test_mode && !scan_en && rst_n && cfg_rst_n
+        && core_released() && restart_time > core_fall_time
+        && $realtime > core_rise_time + (CORE_RESET_DELAY + RESET_SETTLE) * clk_period_ns
+        && start_count == expect_event && word_position == 0
+        && !track_valid && !result_valid && !(cfg_req && cfg_write))
+      idle_cycles++;
+    else
+      idle_cycles = 0;
+  end
+
+  always @(negedge clk) begin
+    block_idle = idle_cycles >= QUIET_CYCLES;
+    if (block_idle)
+      idle_checked++;
+  end
+
+  // The watch is bound into every instance of the gate cell. It reaches inside the design, so it
+  // is built only into the extra bench that defines IDLE_GATE_WATCH, never into the runs of this
+  // bench on flat netlists.
+`ifdef IDLE_GATE_WATCH
+  bind ICGx1_ASAP7_75t_L idle_gate_watch idle_watch (
+    .gated_clock (GCLK),
+    .test_enable (SE)
+  );
+`endif
+
+  function automatic void report_idle_gates();
+`ifdef IDLE_GATE_WATCH
+    if (gates_watched == 0)
+      $display("BENCH INFO: no clock gate cell in the simulated design, so the idle gate check does not apply");
+    else if (idle_checked == 0)
+      report_error($sformatf("no idle window in which to check the %0d clock gates", gates_watched));
+    else
+      $display("BENCH INFO: %0d clock gates checked over %0d idle cycles", gates_watched, idle_checked);
+`else
+    $display("BENCH INFO: clock gates not watched in this build (IDLE_GATE_WATCH not defined)");
+`endif
+  endfunction
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1590,6 +1642,7 @@ module vertex_grouper_tb;
 
     $display("BENCH INFO: test=%s, %0d events and %0d result words checked, %0d register accesses",
              test_name, events_checked, words_checked, accesses_done);
+    report_idle_gates();
     finish_run();
   end
 
@@ -1613,6 +1666,41 @@ module vertex_grouper_tb;
     report_error($sformatf("watchdog: test=%s stuck in case %s at event %0d word %0d, beat entry %0d of %0d",
                            test_name, case_name, expect_event, word_position, beat_next, beat_stop));
     finish_run();
+  end
+
+endmodule
+
+// ============================================================================
+// Idle gate watch, bound into every clock gate cell
+// ============================================================================
+
+module idle_gate_watch (
+  input logic gated_clock,
+  input logic test_enable
+);
+
+  string watch_path;
+  string gate_name;
+  bit    follows_ready;
+
+  // The loader's capture gate opens with track_ready, which stays high while the block waits
+  // for beats, so it is the one gate left open when idle.
+  initial begin
+    watch_path    = $sformatf("%m");
+    gate_name     = watch_path;
+    follows_ready = 1'b0;
+    for (int position = 0; position < watch_path.len(); position++) begin
+      if (watch_path[position] == ".")
+        gate_name = watch_path.substr(0, position - 1);
+      if (position + 12 <= watch_path.len() && watch_path.substr(position, position + 11) == "capture_gate")
+        follows_ready = 1'b1;
+    end
+    vertex_grouper_tb.gates_watched++;
+  end
+
+  always @(posedge gated_clock) begin
+    if (vertex_grouper_tb.block_idle && !test_enable && !follows_ready)
+      vertex_grouper_tb.report_error($sformatf("clock gate %s open while the block is idle", gate_name));
   end
 
 endmodule
