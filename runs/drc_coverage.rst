@@ -1,0 +1,70 @@
+.. ============================================================================
+.. drc_coverage.rst: DRC on further draws of windows of the release GDS
+.. ============================================================================
+
+=========================================
+Run Record: DRC Coverage, Runs DW1 to DW25
+=========================================
+
+1 Runs
+======
+
+Sign-off's drc check runs the platform's KLayout deck on 48 of the die's 240 windows of about 10 um, and
+``--seed`` draws others. Runs DW1 to DW25 are ``signoff run signoff/vertex_grouper.toml --only drc --seed N
+-j 7 --out FOLDER`` for seeds 1 to 25, each in a folder of its own on CPUs 8 to 14, in a checkout of commit
+984f648 whose build folder held SO11's final database and the GDS that the stream of commit 362cd89 writes
+from SO11's DEF. That GDS is SO11's layout without dates, and the one that run SO13 delivers
+(``release_1_2.rst``). The default draw is the one of SO11's release run (``hold_closure.rst``), on SO11's GDS
+with dates, which holds the same layout.
+
+``flow/scripts/drc_windows.py`` reads each run's window files, places each window on the die's grid of 30
+columns and 8 rows, and writes ``drc_windows.txt``: the windows of each draw, those new to it, and the union.
+Given a folder with no window file, it stops with an error.
+
+2 Results
+=========
+
+Every draw passed: no marker outside the rule classes that stock blocks also break (33,376 to 39,340 of those
+a draw, not judged). Each seeded run took 267 to 316 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Draws
+     - Windows drawn
+     - Union of windows
+     - Share of the die
+   * - default draw
+     - 48
+     - 48
+     - 20.0%
+   * - default and seeds 1 to 5
+     - 288
+     - 147
+     - 61.2%
+   * - default and seeds 1 to 15
+     - 768
+     - 195
+     - 81.2%
+   * - default and seeds 1 to 25
+     - 1,248
+     - 208
+     - 86.7%
+
+The draw favours windows with many cells: seeds 16 to 25 added 13 windows. Of the 32 windows that no draw
+reached, 21 hold no standard cell (memory macros and the die's east edge) and 8 fewer than 50; they hold 408
+of the 62,024 placed cells, so the windows checked hold 99.3% of them. The counts of cells by window were read
+from SO11's final database, by the middle of each cell.
+
+A window is placed by the middle of the shapes that its file holds on layers clipped to it; shapes that reach
+past a window and its margin of about 0.6 um are passed over. Placing windows by one metal layer alone put one
+window of seed 4, whose only shapes on that layer lay in the margin, one column east; the script now stops
+when two windows of a draw fall on one place, or a window holds no clipped shape.
+
+3 Not Checked
+=============
+
+No window was checked over the memory macros' own area beyond what the draws reached, and the macros
+themselves are black boxes in the deck (their LEF pins only). The 32 windows listed as never drawn in
+``drc_windows.txt`` were not checked by the deck.
