@@ -793,7 +793,10 @@ The RTL is frozen at commit 87e8357, whose RTL last changed in commit 0282a8e. F
 20 Release
 ==========
 
-Release 1.1 (tag v1.1) is built from a clean checkout as run SO11 on the frozen RTL. It is signed off:
-sign-off with the release bars ended SIGNOFF PASS on its build, and the sign-off's pending list holds no item.
+Release 1.2 (commit 32ee38b) is built from a clean checkout as run SO13 on the frozen RTL. It is signed off:
+sign-off with the release bars ended SIGNOFF PASS on its build, and the sign-off's pending list holds no item. Its
+flow is made to repeat byte for byte at the same thread count, and the SHA-256 of each delivered file is
+recorded with the run, so that a rebuild can be compared with it. Release 1.2 holds the layout of release 1.1 (tag v1.1, commit 1670a71, runs SO11 and
+SO12) and supersedes it, because a build of release 1.1's commit gave that layout or another one by chance.
 Release 1.0 (commit 30b9cf7, run SO7) was not signed off, because 16 pins at SS and 7 at TT were over the
 320 ps slew limit.

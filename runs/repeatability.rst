@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==========================================================
-Run Record: Repeatable Build, Probes CT2 to CT4
+Run Record: Repeatable Build, Probes CT2 to CT5
 ==========================================================
 
 1 Two Layouts from One Commit
@@ -126,7 +126,10 @@ SO11 and SO12, two clean builds at 8 threads from the same commit, wrote byte-eq
 (synthesis netlist, floorplan, global placement, placement, scan, tree, global route, route, ECO and final
 databases, final netlist and DEF), route and ECO included. Their GDS and SPEF files differed by dates only.
 Each stage reads only its predecessor's output and the committed files, so two runs of each stage from the
-same input gave the same output. Outcome counts:
+same input gave the same output. With the fix, probe CT5 ran the tree stage three times more at 8 threads
+(CPUs 8 to 14) from the scan database of run SO13, the clean build of the fix (``release_1_2.rst``): all three
+wrote SO13's tree database, which is SO11's. SO13 rebuilt SO11's route, ECO and final databases and the GDS
+and SPEF files of CT4 byte for byte. Outcome counts:
 
 .. list-table::
    :header-rows: 1
@@ -141,15 +144,15 @@ same input gave the same output. Outcome counts:
    * - In the tree stage's session, CT2
      - 2
      - 2
-   * - In a session of its own, CT3 and CT4
-     - 7
+   * - In a session of its own, CT3, CT4, CT5 and SO13
+     - 11
      - 0
 
 
 6 Not Checked
 =============
 
-The heap's effect on the mirroring order is read from the tool's source and from the outcomes above, not
-traced in the running tool. No other step showed a difference in CT2, but four runs can miss a rare one. The
-route stage's repeat rests on SO11 and SO12, whose tree databases were equal; it was not run twice from the
+No second clean build of the fix has been run yet. The heap's effect on the mirroring order is read from the
+tool's source and from the outcomes above, not traced in the running tool. No other step showed a difference in CT2, but four runs can miss a rare one. The
+route stage's repeat rests on SO11, SO12 and SO13, whose tree databases were equal; it was not run twice from the
 second outcome. Nothing here was run at another thread count or on another machine.

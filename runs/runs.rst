@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11 and SO12 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12 and SO13 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -499,6 +499,86 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - 11,875 (62.6%)
+   * - CT2
+     - 984f648
+     - 192
+     - probe: the tree stage four times at 8 threads from SO11's scan database, a database after each step; every step equal but the mirroring, which gave 25,074 cells twice and 25,075 twice
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - two results at the mirroring
+   * - CT3
+     - 984f648, 362cd89
+     - 192
+     - probe: the mirroring alone in a one-thread session, six times on the database before it (other environments, with and without Liberty)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - one result, 25,074 cells
+   * - CT4
+     - 362cd89
+     - 192
+     - probe: make final with the fix from SO11's synthesis, the route held (make -o); placement mirrors one cell more (22,781), tree, ECO and final databases byte for byte SO11's
+     - +26.5 (ECO stage)
+     - 0
+     - +12.1 / +3.0 (ECO stage)
+     - \-
+     - \-
+     - 11,875 (62.6%)
+   * - B2
+     - 32ee38b
+     - 192
+     - bench: design, bench and mutants with the idle clock-gate watch as an extra bench; mutants 29 of 30, the emit gate's mutant caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - HB1
+     - 1c6e671
+     - 192
+     - probe: the three hold buffers on SO11's worst setup path, on its databases at SS and FF; one endpoint served, about 14.6 ps of setup recoverable
+     - +26.5 (+41.1 without them, estimate)
+     - \-
+     - +44.6 / +21.9 (that endpoint)
+     - \-
+     - \-
+     - \-
+   * - DW1 to DW25
+     - 984f648 (362cd89 stream)
+     - 192
+     - sign-off drc alone with seeds 1 to 25 on SO11's layout without dates (SO13's GDS); with the default draw 208 of 240 windows
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in every draw
+     - \-
+   * - CT5
+     - 32ee38b
+     - 192
+     - probe: the tree stage three times at 8 threads from SO13's scan database, CPUs 8 to 14 beside SO13's route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - three tree databases equal to SO13's
+   * - SO13
+     - 32ee38b
+     - 192
+     - clean build, whole signoff run, recorded; tree, route and final databases byte for byte SO11's; every own check passed; SIGNOFF PASS; release 1.2
+     - +26.5
+     - 0
+     - +12.1 / +3.0 (TT +8.1)
+     - 0
+     - 0
+     - 11,875 (62.6%)
 
 2 Records
 =========
@@ -524,3 +604,9 @@ The records below give the causes, fixes and figures of the runs that decided so
   one hold miss.
 - ``hold_closure.rst``: HD2, SO10, CT1, SO11 and SO12, the cause of SO8's hold miss, hold repair by threshold
   swaps in the ECO, the clean builds SO11 and SO12, and release 1.1.
+- ``repeatability.rst``: CT2, CT3 and CT4, the tree stage's two outcomes, their cause in the mirroring's order,
+  the mirroring in a session of its own, and undated GDS and SPEF files.
+- ``drc_coverage.rst``: DW1 to DW25, DRC on further draws of windows of the release layout.
+- ``release_1_2.rst``: CT5, SO13 and HB1, the clean build of release 1.2, its views and files, and the hold
+  buffers on the worst setup path.
+- ``bench.rst`` also holds B2, the idle clock-gate watch.

@@ -6,53 +6,53 @@ mean z0 and time, and sends vertex records followed by track-to-vertex associati
 macro clocked at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with about 55,000 standard cells and ten SRAM macros
 in a 4:1 outline. The chip places two instances, and each receives one event every 1,080 core cycles.
 
-![Routed layout of run SO11](runs/routed_layout.png)
+![Routed layout of run SO13](runs/routed_layout.png)
 
-The picture shows the routed layout of run SO11 (commit 1c6e671) with M1 to M7, drawn by
+The picture shows the routed layout of run SO13 (commit 32ee38b) with M1 to M7, drawn by
 `flow/scripts/picture.tcl`. The label file is the dense region on the west, 24.6% of the core length, next to
 the lanes; the edge banks stand in back-to-back pairs on the south edge, and the track buffers and
 accumulators are on the east end.
 
 ## Targets and measured results
 
-The table below compares the specification's targets with the figures of run SO12: one uninterrupted
+The table below compares the specification's targets with the figures of run SO13: one uninterrupted
 `make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder at
-commit 1670a71, 2 h 39 min, which ended **SIGNOFF PASS** with 28 checks passed and every own check passing
-(`runs/hold_closure.rst`). Its tree, routed and final databases are byte for byte those of the earlier clean
-build SO11 (started at commit 1c6e671), so the figures are both runs'; the table names SO11 where the figure
-was first read. SO11 also ended SIGNOFF PASS, but its scan shift simulation stopped on a missing model of the
-SL clock gate that the ECO's hold repair swaps in, which commit 1670a71 added. Each figure names its commit and
-run (see `runs/runs.rst`). Release 1.1 is that build (section Status).
+commit 32ee38b, 2 h 44 min, which ended **SIGNOFF PASS** with 28 checks passed and every own check passing
+(`runs/release_1_2.rst`). SO13 is release 1.2 (section Status). From its tree stage on, its databases are byte
+for byte those of the earlier clean builds SO11 (commit 1c6e671) and SO12 (commit 1670a71), and its sign-off
+figures are theirs. Each figure names its commit and run (see `runs/runs.rst`).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.111 ns, WNS >= 0 | +26.5 ps (+216.4 at TT, +274.1 at FF) on the extracted route, no ECO swap for setup | 1c6e671 SO11 |
-| Hold at SS, TT and FF | >= 0 | +12.1 / +8.1 / +3.0 ps, both modes, after seven threshold swaps in the ECO (-1.9 ps at FF before them) | 1c6e671 SO11 |
-| Slew at SS | at most 320 ps | no pin over | 1c6e671 SO11 |
-| Throughput, worst-case event | at most 1,080 cycles | 843 cycles per event (bench workload) | 1c6e671 SO11 |
-| Cells | about 50,000 | 54,922 synthesized at `LABEL_DEPTH` 192; 62,024 placed with buffers, tree, scan and taps | 1c6e671 SO11 |
-| Outline | 4:1, die at most 21,574 um2 | die 293.76 x 73.44 um (21,574 um2), core 276.48 x 69.12 um, 62.6% used (11,875 um2 of cells and memories) | 1c6e671 SO11 |
-| Label region | at most 25% of the length | 24.6% of the length; floorplan check passes on the final layout | 1c6e671 SO11 |
-| Routing | M2 to M7, no marker, no open or short | 0 router markers; lvs and parasitics clean; drc passes beyond the kit's stock classes | 1c6e671 SO11 |
-| Vt mix | SLVT at most 35% of cells | 9.0% (5,571 of 62,024 cells) | 1c6e671 SO11 |
-| Label loop | a write readable four cycles after its read | assertion holds in every bench run; every loop stage meets setup | 1c6e671 SO11 |
-| Clock tree | skew and insertion reported | clk at SS 379.9 ps mean insertion, 119.3 ps skew (the port gate is clocked 50 ps early on purpose); cfg_clk 105.2 ps, 4.0 ps; port skew 34.4 ps | 1c6e671 SO11 |
-| Static IR drop | at most 3% per rail, 1.5 mW a memory | 0.92% (6.44 mV) on VDD, 0.69% (4.8 mV) on VSS | 1c6e671 SO11 |
-| Power | reported | 63.2 mW on the workload at TT | 1c6e671 SO11 |
-| Testbench, coverage and mutants | all runs pass; 90% lines and branches; mutants caught | bench, gatesim on both netlists and coverage pass; 28 of 30 mutants caught (93.3%), 19 of 20 control mutants | 1c6e671 SO11 |
-| Scan | 16 chains, shift through each | 16 chains, all shift (860 cycles) | 1670a71 SO12 |
-| Views | every view built and checked | `make views` and `make check-views` pass on SO11 (0 misses) | 1670a71 SO11 |
-| Build time | one session | synthesis to tree 14 min, route 1 h 43 min (24.7 GB peak), ECO 5.5 min, final stage 3.4 min, own checks and signoff run 21 min: 2 h 31 min in all on 8 threads (SO12: 2 h 39 min, its route sharing the machine) | 1c6e671 SO11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, every own check passing; recorded | 1670a71 SO12 |
+| Core clock, setup at SS with OCV | 1.111 ns, WNS >= 0 | +26.5 ps (+216.4 at TT, +274.1 at FF) on the extracted route, no ECO swap for setup | 32ee38b SO13 |
+| Hold at SS, TT and FF | >= 0 | +12.1 / +8.1 / +3.0 ps, both modes, after seven threshold swaps in the ECO (-1.9 ps at FF before them) | 32ee38b SO13 |
+| Slew at SS | at most 320 ps | no pin over | 32ee38b SO13 |
+| Throughput, worst-case event | at most 1,080 cycles | 843 cycles per event (bench workload) | 32ee38b SO13 |
+| Cells | about 50,000 | 54,922 synthesized at `LABEL_DEPTH` 192; 62,024 placed with buffers, tree, scan and taps | 32ee38b SO13 |
+| Outline | 4:1, die at most 21,574 um2 | die 293.76 x 73.44 um (21,574 um2), core 276.48 x 69.12 um, 62.6% used (11,875 um2 of cells and memories) | 32ee38b SO13 |
+| Label region | at most 25% of the length | 24.6% of the length; floorplan check passes on the final layout | 32ee38b SO13 |
+| Routing | M2 to M7, no marker, no open or short | 0 router markers; lvs and parasitics clean; drc passes beyond the kit's stock classes on the default draw and 25 more, 208 of the 240 windows (86.7% of the die, 99.3% of the placed cells; `runs/drc_coverage.rst`) | 32ee38b SO13, DW1 to DW25 |
+| Vt mix | SLVT at most 35% of cells | 9.0% (5,571 of 62,024 cells) | 32ee38b SO13 |
+| Label loop | a write readable four cycles after its read | assertion holds in every bench run; every loop stage meets setup | 32ee38b SO13 |
+| Clock tree | skew and insertion reported | clk at SS 379.9 ps mean insertion, 119.3 ps skew (the port gate is clocked 50 ps early on purpose); cfg_clk 105.2 ps, 4.0 ps; port skew 34.4 ps | 32ee38b SO13 |
+| Static IR drop | at most 3% per rail, 1.5 mW a memory | 0.92% (6.44 mV) on VDD, 0.69% (4.8 mV) on VSS | 32ee38b SO13 |
+| Power | reported | 63.2 mW on the workload at TT | 32ee38b SO13 |
+| Testbench, coverage and mutants | all runs pass; 90% lines and branches; mutants caught | bench, gatesim on both netlists and coverage pass; 29 of 30 mutants caught (96.7%, 28 of 30 by the main bench alone, which binds at a release), 19 of 20 control mutants; the emit gate's mutant is caught by the idle clock-gate watch (`runs/bench.rst`) | 32ee38b SO13 |
+| Scan | 16 chains, shift through each | 16 chains, all shift (860 cycles) | 32ee38b SO13 |
+| Views | every view built and checked | `make views` and `make check-views` pass on SO13 (0 misses) | 32ee38b SO13 |
+| Build time | one session | synthesis to tree 14.5 min, route 1 h 49 min (25.4 GB peak), ECO 6.2 min, final stage 3.7 min, own checks and signoff run about 30 min: 2 h 44 min in all on 8 threads, other work sharing CPUs 8 to 14 | 32ee38b SO13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, every own check passing; recorded; with the release bars SIGNOFF PASS with 29 checks passed (record included; frozen, antenna, rebuilt, levels and faults not applicable) | 32ee38b SO13 |
+| Repeatable build | release aim: a rebuild gives the delivered files | the mirroring runs in a one-thread session of its own and the GDS and SPEF files carry no time of writing; SO13's tree, routed and final databases, netlist and DEF equal SO11's and SO12's, and five tree stages with the fix gave one database (`runs/repeatability.rst`) | 362cd89 CT4, CT5, SO13 |
 
 ## Status
 
-Release 1.1 (tag v1.1) is signed off: the design of run SO11's build, whose flow inputs are unchanged from
-commit 1c6e671 to 1670a71, with its views, datasheet tables and records. `signoff run
-signoff/vertex_grouper.toml --release` on SO11's build at 1670a71 ended SIGNOFF PASS with 29 checks passed
-(record included; frozen, antenna, rebuilt, levels and faults not applicable). Run SO12, a clean build at
-1670a71, rebuilt the same final database byte for byte and passed sign-off and every own check. Release 1.0
-(commit 30b9cf7, run SO7) was not signed off (16 pins over the slew limit).
+Release 1.2 is commit 32ee38b and its clean build SO13, which is signed off: its `make signoff` ended SIGNOFF
+PASS with every own check passing, and `signoff run signoff/vertex_grouper.toml --release` on its build ended
+SIGNOFF PASS with 29 checks passed (record included; frozen, antenna, rebuilt, levels and faults not applicable). The delivered files and their SHA-256 sums are listed in `runs/release_1_2.rst`. Release 1.2
+holds the layout of release 1.1 (tag v1.1, commit 1670a71, runs SO11 and SO12), which it supersedes, because
+commit 1670a71 built that layout or another one by chance: the tree stage's cell mirroring took an order from
+memory addresses and changed from run to run (`runs/repeatability.rst`). Release 1.0 (commit 30b9cf7, run SO7)
+was not signed off (16 pins over the slew limit).
 
 Closed: the specification, interface specification and review table; the reference model with its unit tests;
 the full RTL at `LABEL_DEPTH` 192, frozen at commit 87e8357 (last RTL change 0282a8e; later changes need a
@@ -63,19 +63,26 @@ marker, lvs and drc clean, on the meshed grid; setup, hold and slew at every cor
 each driver's wire to 50 um and repairs slew, setup and hold again on the final global route, and the ECO
 repairs the last hold misses of the extracted route by threshold swaps, `runs/hold_closure.rst`); the
 hand-off views and their check; the integration datasheet (`doc/integration.rst`, whose tables of run figures
-are generated by `make datasheet`, now SO11's); one uninterrupted `make signoff` from a clean checkout inside
-one session. `signoff/pending` holds no row.
+are generated by `make datasheet`, now SO13's); one uninterrupted `make signoff` from a clean checkout inside
+one session; a build that repeats the released layout and files. `signoff/pending` holds no row.
 
 Open:
 
+- A second clean build of commit 32ee38b, to be compared with SO13's sums, has not been run; one build at 8
+  threads fills the machine's memory in its route, so the two could not run side by side.
 - The global-route estimate misjudges hold on paths that cross from one branch of the clock tree to
   another: the same scan path into a label entry read +26.6 ps on SO8's global route and -3.6 ps extracted
   (probe HD2). The ECO's threshold swaps close such misses of a few picoseconds; a larger one would need hold
   buffers, whose routing in the ECO (`ECO_HOLD_BUFFERS`, off by default) did not finish on this block (run
   SO9).
-- Runs are not repeatable at 8 threads from the tree stage on: SO8 and SO11 built byte-equal databases up to
-  scan stitching, and their tree stages differ by one mirrored cell, with the cause before the mirroring and
-  not found (probe CT1). Both outcomes met hold after the ECO (SO10 on SO8's route, SO11).
+- Hold buffers sit on the worst setup path's shared trunk: the three on `read_address[49]` serve one endpoint
+  behind the read decode's first gate and cost about 14.6 ps of setup at SS (probe HB1,
+  `runs/release_1_2.rst`). Delay on the hold endpoint's own branch would recover it; the stock hold repair
+  cannot place it there, and no flow change was made.
+- The idle clock-gate watch checks windows in which the whole block is idle, not a unit that idles while
+  others work, and it runs in an extra bench, which does not count at a release.
+- DRC has checked 208 of the die's 240 windows (26 draws); 32 windows, mostly over the memories and at the
+  east edge, were never drawn.
 - Lane cells placed west of the label fence make long crossing nets; no fence was tried on that strip.
 
 ## Repository
@@ -101,7 +108,10 @@ detailed placement, and `make signoff` builds to GDS through the ECO stage, runs
 simulation, four-state simulation, floorplan check on the final layout) and the whole sign-off;
 `ROUTE_ITERATIONS` limits the detailed router's passes, `ECO_REPAIR` chooses the ECO stage's repair (`swaps`, the default, for threshold swaps with no routing, or `full`), `ECO_HOLD_SWAPS` (1 by default) its hold repair by threshold swaps, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make picture` draws the routed layout, and `make datasheet RUN=name COMMIT=hash` writes the datasheet's tables of run figures from the build. `make views` writes the hand-off views into `build/vertex_grouper/views/` and `make check-views` holds them to
 the layout. Every stage writes under `build/`, is redone when the content of its inputs changes, and adds its
-wall time to `build/vertex_grouper/stage_times.txt`.
+wall time to `build/vertex_grouper/stage_times.txt`. A build repeats byte for byte at the same `NUM_THREADS`:
+the cell mirroring of the place and tree stages runs in a one-thread session of its own, and the GDS and SPEF
+files carry no time of writing (the SPEF date is `SOURCE_DATE_EPOCH`, 0 when unset).
+`flow/scripts/drc_windows.py` lists the DRC windows that sign-off runs drew (`runs/drc_windows.txt`).
 
 ## Tools
 
