@@ -20,7 +20,7 @@ to the bench (``bench.rst``, run B2). The RTL, the constraints and the specifica
 
 SO13 is one uninterrupted ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record`` from a fresh clone
 with an empty build folder at commit 32ee38b, nothing changed in the clone while it ran, started at 07:21 UTC
-and ended at 10:05 (2 h 44 min). Probes CT5 and DW16 to DW25 and a CI run shared the machine on CPUs 8 to 14.
+and ended at 10:05 (2 h 44 min). Probes CT5 and DW6 to DW25 and a CI run shared the machine on CPUs 8 to 14.
 
 .. list-table::
    :header-rows: 1
