@@ -198,16 +198,44 @@ flow is unchanged for this release, and the item stays open in the README.
 Not checked: the timings without the buffers and with buffers moved are estimates on edited nets whose wire
 was set by hand; the route stage's figures come from a new global route, good to about 5 ps.
 
-6 Second Clean Build
-====================
+6 Second Clean Build, Run SO14
+==============================
 
-A second uninterrupted clean build of commit 32ee38b has not been run: one build at 8 threads fills the
-machine's memory in its route (25.4 GB), so it is left to a later session, to be compared with the sums above
-and with those of the tree, routed and final databases in section 4.
+SO14 is ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record`` from a fresh clone checked out at
+commit 32ee38b, with an empty build folder, started at 10:38 UTC after SO13's views and release run. It was
+stopped by hand at 11:14, 20 minutes into its route stage, because one build takes 2 h 44 min and the
+session's work had to land first; a build at 8 threads fills the machine's memory in its route, so SO13 and
+SO14 could not run side by side. Every output that it wrote is byte for byte SO13's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Output (SO14 against SO13)
+     - SHA-256 (first 12 digits)
+     - Result
+   * - synthesis netlist
+     - ``810e693ad0d4``
+     - equal
+   * - floorplan, global placement
+     - ``cb4887685e0c``, ``b9ae2f902398``
+     - equal
+   * - placement (22,781 cells mirrored), scan
+     - ``c8f814c9074e``, ``4b050c369e50``
+     - equal
+   * - tree (25,074 cells mirrored)
+     - ``913668876762``
+     - equal
+   * - global route
+     - ``b90a925e6067``
+     - equal
+
+The routed, ECO and final databases, the netlist and the GDS of a second build remain to be compared with the
+sums in section 4, in a later session.
 
 7 Not Checked
 =============
 
-The views have not been used in a chip-level run. Release 1.2 was built once from a clean checkout (SO13); its
-repeat rests on SO11 and SO12, which built the same databases from the tree stage on, and on probes CT4 and
-CT5.
+The views have not been used in a chip-level run. Release 1.2 was built once to the end from a clean checkout
+(SO13), and a second time up to its global route (SO14); the repeat of the detailed route, ECO and final stages
+rests on SO11 and SO12, which built the same databases from the tree stage on.

@@ -144,8 +144,8 @@ and SPEF files of CT4 byte for byte. Outcome counts:
    * - In the tree stage's session, CT2
      - 2
      - 2
-   * - In a session of its own, CT3, CT4, CT5 and SO13
-     - 11
+   * - In a session of its own, CT3, CT4, CT5, SO13 and SO14
+     - 12
      - 0
 
 

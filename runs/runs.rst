@@ -579,6 +579,16 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - 11,875 (62.6%)
+   * - SO14
+     - 32ee38b
+     - 192
+     - second clean build of release 1.2, stopped by hand 20 min into its route; synthesis to global route byte for byte SO13's
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 11,875 (62.6%)
 
 2 Records
 =========
@@ -607,6 +617,6 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``repeatability.rst``: CT2, CT3 and CT4, the tree stage's two outcomes, their cause in the mirroring's order,
   the mirroring in a session of its own, and undated GDS and SPEF files.
 - ``drc_coverage.rst``: DW1 to DW25, DRC on further draws of windows of the release layout.
-- ``release_1_2.rst``: CT5, SO13 and HB1, the clean build of release 1.2, its views and files, and the hold
+- ``release_1_2.rst``: CT5, SO13, SO14 and HB1, the clean builds of release 1.2, its views and files, and the hold
   buffers on the worst setup path.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.

@@ -42,7 +42,7 @@ figures are theirs. Each figure names its commit and run (see `runs/runs.rst`).
 | Views | every view built and checked | `make views` and `make check-views` pass on SO13 (0 misses) | 32ee38b SO13 |
 | Build time | one session | synthesis to tree 14.5 min, route 1 h 49 min (25.4 GB peak), ECO 6.2 min, final stage 3.7 min, own checks and signoff run about 30 min: 2 h 44 min in all on 8 threads, other work sharing CPUs 8 to 14 | 32ee38b SO13 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, every own check passing; recorded; with the release bars SIGNOFF PASS with 29 checks passed (record included; frozen, antenna, rebuilt, levels and faults not applicable) | 32ee38b SO13 |
-| Repeatable build | release aim: a rebuild gives the delivered files | the mirroring runs in a one-thread session of its own and the GDS and SPEF files carry no time of writing; SO13's tree, routed and final databases, netlist and DEF equal SO11's and SO12's, and five tree stages with the fix gave one database (`runs/repeatability.rst`) | 362cd89 CT4, CT5, SO13 |
+| Repeatable build | release aim: a rebuild gives the delivered files | the mirroring runs in a one-thread session of its own and the GDS and SPEF files carry no time of writing; SO13's tree, routed and final databases, netlist and DEF equal SO11's and SO12's, and six tree stages with the fix gave one database (`runs/repeatability.rst`) | 362cd89 CT4, CT5, SO13, SO14 |
 
 ## Status
 
@@ -68,8 +68,9 @@ one session; a build that repeats the released layout and files. `signoff/pendin
 
 Open:
 
-- A second clean build of commit 32ee38b, to be compared with SO13's sums, has not been run; one build at 8
-  threads fills the machine's memory in its route, so the two could not run side by side.
+- A second complete clean build of commit 32ee38b, to be compared with SO13's sums, has not been run. Run SO14
+  was stopped 20 minutes into its route, with every output up to its global route byte for byte SO13's; one
+  build at 8 threads fills the machine's memory in its route, so the two could not run side by side.
 - The global-route estimate misjudges hold on paths that cross from one branch of the clock tree to
   another: the same scan path into a label entry read +26.6 ps on SO8's global route and -3.6 ps extracted
   (probe HD2). The ECO's threshold swaps close such misses of a few picoseconds; a larger one would need hold
