@@ -3,15 +3,15 @@
 .. ============================================================================
 
 =========================================
-Run Record: DRC Coverage, Runs DW1 to DW25
+Run Record: DRC Coverage, Runs DW1 to DW31
 =========================================
 
 1 Runs
 ======
 
 Sign-off's drc check runs the platform's KLayout deck on 48 of the die's 240 windows of about 10 um, and
-``--seed`` draws others. Runs DW1 to DW25 are ``signoff run signoff/vertex_grouper.toml --only drc --seed N
--j 7 --out FOLDER`` for seeds 1 to 25, each in a folder of its own on CPUs 8 to 14, in a checkout of commit
+``--seed`` draws others. Runs DW1 to DW31 are ``signoff run signoff/vertex_grouper.toml --only drc --seed N
+-j 7 --out FOLDER`` for seeds 1 to 31 (DW26 to DW31 in a later session, on the same files), each in a folder of its own on CPUs 8 to 14, in a checkout of commit
 984f648 whose build folder held SO11's final database and the GDS that the stream of commit 362cd89 writes
 from SO11's DEF. That GDS is SO11's layout without dates, and the one that run SO13 delivers
 (``release_1_2.rst``). The default draw is the one of SO11's release run (``hold_closure.rst``), on SO11's GDS
@@ -24,8 +24,8 @@ Given a folder with no window file, it stops with an error.
 2 Results
 =========
 
-Every draw passed: no marker outside the rule classes that stock blocks also break (33,376 to 39,340 of those
-a draw, not judged). Each seeded run took 267 to 316 s.
+Every draw passed: no marker outside the rule classes that stock blocks also break (33,376 to 39,660 of those
+a draw, not judged). Each seeded run took 267 to 346 s.
 
 .. list-table::
    :header-rows: 1
@@ -51,10 +51,15 @@ a draw, not judged). Each seeded run took 267 to 316 s.
      - 1,248
      - 208
      - 86.7%
+   * - default and seeds 1 to 31
+     - 1,536
+     - 210
+     - 87.5%
 
-The draw favours windows with many cells: seeds 16 to 25 added 13 windows. Of the 32 windows that no draw
-reached, 21 hold no standard cell (memory macros and the die's east edge) and 8 fewer than 50; they hold 408
-of the 62,024 placed cells, so the windows checked hold 99.3% of them. The counts of cells by window were read
+The draw favours windows with many cells: seeds 16 to 25 added 13 windows, and seeds 26 to 31 two (c13r1,
+over a memory, and c28r0). Of the 30 windows that no draw reached, 20 hold no standard cell (memory macros and
+the die's east edge) and 8 fewer than 50; they hold 335 of the 62,024 placed cells, so the windows checked hold
+99.5% of them. The counts of cells by window were read
 from SO11's final database, by the middle of each cell.
 
 A window is placed by the middle of the shapes that its file holds on layers clipped to it; shapes that reach
@@ -66,5 +71,5 @@ when two windows of a draw fall on one place, or a window holds no clipped shape
 =============
 
 No window was checked over the memory macros' own area beyond what the draws reached, and the macros
-themselves are black boxes in the deck (their LEF pins only). The 32 windows listed as never drawn in
+themselves are black boxes in the deck (their LEF pins only). The 30 windows listed as never drawn in
 ``drc_windows.txt`` were not checked by the deck.

@@ -198,8 +198,8 @@ flow is unchanged for this release, and the item stays open in the README.
 Not checked: the timings without the buffers and with buffers moved are estimates on edited nets whose wire
 was set by hand; the route stage's figures come from a new global route, good to about 5 ps.
 
-6 Second Clean Build, Run SO14
-==============================
+6 Further Clean Builds, Runs SO14 and SO15
+==========================================
 
 SO14 is ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record`` from a fresh clone checked out at
 commit 32ee38b, with an empty build folder, started at 10:38 UTC after SO13's views and release run. It was
@@ -230,12 +230,39 @@ SO14 could not run side by side. Every output that it wrote is byte for byte SO1
      - ``b90a925e6067``
      - equal
 
-The routed, ECO and final databases, the netlist and the GDS of a second build remain to be compared with the
-sums in section 4, in a later session.
+SO15 is the same command from another fresh clone at commit 32ee38b with an empty build folder, in a later
+session: uninterrupted, 11:36 to 14:27 UTC (2 h 51 min; route 6,640 s at 25.2 GB), CPUs 0 to 7, with probes
+and the build of run SO16 on CPUs 8 to 14. Every own check passed (clock report unchanged, scan shift 16 chains
+in 860 cycles, four-state from 62 ns), ``make`` returned 0, and sign-off ended **SIGNOFF PASS** with 28 checks
+passed, recorded, with every figure of section 2 (``signoff.csv`` unchanged).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Output (SO15 against SO13)
+     - SHA-256 (first 12 digits)
+     - Result
+   * - synthesis netlist, floorplan, global placement
+     - ``810e693ad0d4``, ``cb4887685e0c``, ``b9ae2f902398``
+     - equal
+   * - placement, scan, tree, global route, route, ECO and final databases
+     - ``34ac3cdd0162`` ... ``ad58e8b69b6f``
+     - differ, in 73 to 123 bytes each (same sizes)
+   * - final netlist, DEF, GDS, SPEF
+     - ``88e2e32d5fb4``, ``e0da72c9a886``, ``cabce435b479``, ``00c59bc235a0``
+     - equal
+
+A DEF written from SO15's placement and routed databases equals the one written from SO13's, and the route
+made the same markers (27,860, 6,488, 6,411, 268, 1, 1, 0), so the layout is SO13's. The databases differ
+only in the numbers that they give to the cell masters in use, which the place stage's setup repair assigns
+in an order that follows memory addresses (``repeatability.rst``, section 6). Release 1.2's delivered files
+therefore repeat byte for byte, but its databases repeat only up to that numbering. Commit 559657f removes
+the cause, and changes the layout with it (run SO16).
 
 7 Not Checked
 =============
 
-The views have not been used in a chip-level run. Release 1.2 was built once to the end from a clean checkout
-(SO13), and a second time up to its global route (SO14); the repeat of the detailed route, ECO and final stages
-rests on SO11 and SO12, which built the same databases from the tree stage on.
+The views have not been used in a chip-level run. Release 1.2 was built to the end from a clean checkout twice
+(SO13 and SO15) and a third time up to its global route (SO14). SO13 and SO15 wrote the same GDS, netlist, DEF
+and SPEF, but not the same databases (section 6).

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. repeatability.rst: the tree stage's two outcomes, their cause and the fix
+.. repeatability.rst: the two causes of builds that differed, and their fixes
 .. ============================================================================
 
-==========================================================
-Run Record: Repeatable Build, Probes CT2 to CT5
-==========================================================
+=====================================================================
+Run Record: Repeatable Build, Probes CT2 to CT5, MP1 and PL1 to PL6
+=====================================================================
 
 1 Two Layouts from One Commit
 =============================
@@ -149,10 +149,105 @@ and SPEF files of CT4 byte for byte. Outcome counts:
      - 0
 
 
-6 Not Checked
+6 Run SO15: the Numbering of Cell Masters
+=========================================
+
+Run SO15, another clean build of commit 32ee38b (``release_1_2.rst``), wrote the synthesis netlist,
+floorplan and global placement of SO13 byte for byte, but a placement database that differs from SO13's in
+73 bytes, and the difference went on into the scan and tree databases. A DEF written from each placement
+database is the same file (20,191,817 bytes): every cell, master, place, orientation and net is SO13's. The
+bytes that differ are the database's instance headers, one for each cell master in use (119 after the place
+stage, 62 before it), which are numbered in the order in which masters first come into use, and the
+reference to its header that each instance holds. Four SLVT masters, ``OA221x2``, ``OA222x2``, ``OAI22x1``
+and ``XOR2x2`` with one, two, one and three instances, come into use during the place stage's setup repair,
+and SO15 numbered them in another order.
+
+The setup repair's last step (``RepairSetup::swapVTCritCells``, read in a public copy of OpenROAD's source;
+the installed build's own source is not on this machine) collects the cells of the
+100 worst endpoints' fan-in cones into an ``std::unordered_map`` keyed by the cell's address, and swaps each
+to a faster threshold flavour in the map's order, updating timing only after the last. The swaps therefore
+do not depend on one another, and every run makes the same ones, but the order in which masters are first used, and so their numbers, follows the addresses.
+SO15's place stage made 587 resizes, 116 of them in that step, as SO13's did.
+
+Probes, each on SO15's global placement database (which is SO13's), compared by SHA-256:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - Probe
+     - What ran
+     - Result
+   * - PL1
+     - ``place.tcl`` with a database written after each step (tie cells, slew repair, legalisation, setup
+       repair, legalisation, mirroring), four runs at 8 threads on CPUs 8 to 14
+     - every step equal in all four; placement equal to SO13's
+   * - PL2
+     - the stage as ``make`` ran it in SO15 (its environment, a folder name of the same length), three runs
+       at 8 threads
+     - two equal to SO13's; the third a new outcome, 31 bytes from SO13's, in the same headers
+   * - PL3
+     - the setup repair alone set to one thread inside the stage, one run (stopped for PL4)
+     - equal to SO13's
+   * - PL4
+     - the whole stage on one thread, seven sessions side by side, one CPU each, five with the environment as
+       it was and two with 60,000 and 1,234 more bytes in it
+     - six equal to SO13's; the one with 1,234 more bytes wrote SO15's placement database byte for byte
+   * - MP1
+     - ``mirror.tcl`` on SO13's tree-stage database before mirroring, seven one-thread sessions with 0, 13, 100,
+       777, 1,234, 4,321 and 60,000 more bytes in the environment
+     - one orientation list (25,074 cells) in all seven
+   * - PL5
+     - the stage with ``-skip_crit_vt_swap`` on its setup repair: seven one-thread sessions (environment as it
+       was twice, and 13, 777, 1,234, 4,321 and 60,000 more bytes), and one 8-thread stage under ``make``
+       (PL6's)
+     - all eight equal; 471 resizes (335 of threshold) in place of 587 (451)
+   * - PL6
+     - ``-skip_crit_vt_swap`` on every setup repair of the flow: place, scan and tree stages under ``make`` and the
+       route stage's script up to its global-route database, 8 threads on CPUs 8 to 14
+     - see below
+
+Placement databases written from that one global placement database: without the flag, 18 place stages (SO13,
+SO14, SO15, PL1 to PL4) gave three databases, 15 SO13's, 2 SO15's and 1 PL2's; with it, 9 (PL5's eight and SO16)
+gave one.
+
+PL4 shows that one thread is not enough: the order follows the addresses, and these shift with the size of
+the environment as well as with threads. MP1 shows that the mirroring, which runs in a session of its own
+since commit 362cd89, is not moved by the environment's size.
+
+Commit 559657f gives every setup repair of the flow (place, tree, both in the route stage and the ECO's)
+``-skip_crit_vt_swap``, with the reason in ``place.tcl``. The path repair before that step swaps thresholds
+as well, endpoint by endpoint in an order that repeats. The layout changes: PL6 read, at SS and FF
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Flow's figure (ps)
+     - PL6, 559657f's flow
+     - SO13, 32ee38b
+   * - after the tree stage: setup SS, hold SS / FF
+     - +47.1; +14.6 / +8.5
+     - +53.0; +14.6 / +8.5
+   * - cells mirrored in the tree stage
+     - 25,081
+     - 25,074
+   * - first global route: setup SS
+     - -53.7
+     - -19.9
+   * - last global route: setup SS, hold SS / FF
+     - +11.7; +18.2 / +9.9
+     - +28.7; +18.7 / +5.9
+
+so 559657f is a new release candidate, built from a clean clone as run SO16 (``runs.rst``). SO16's place, tree
+and global-route databases are byte for byte PL6's. Release 1.2
+keeps SO13's layout, whose databases repeat up to the numbering of masters.
+
+7 Not Checked
 =============
 
-No second clean build of the fix has been run yet. The heap's effect on the mirroring order is read from the
-tool's source and from the outcomes above, not traced in the running tool. No other step showed a difference in CT2, but four runs can miss a rare one. The
-route stage's repeat rests on SO11, SO12 and SO13, whose tree databases were equal; it was not run twice from the
-second outcome. Nothing here was run at another thread count or on another machine.
+The heap's effect on both orders is read from the tool's source and from the outcomes above, not traced in
+the running tool. No second clean build of commit 559657f has been compared with SO16 yet; its tree, route, ECO
+and final stages have each run once or twice (tree and global route in PL6 and SO16). Other steps that take an
+order from addresses may exist and be rare: 4 to 18 runs of a stage can miss them. Nothing here was run on
+another machine.

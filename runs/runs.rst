@@ -589,6 +589,46 @@ core. A dash means that the stage does not give the figure.
      - 0
      - \-
      - 11,875 (62.6%)
+   * - DW26 to DW31
+     - 984f648 (362cd89 stream)
+     - 192
+     - sign-off drc alone with seeds 26 to 31 on SO13's GDS; with the default draw and seeds 1 to 31, 210 of 240 windows
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in every draw
+     - \-
+   * - SO15
+     - 32ee38b
+     - 192
+     - third clean build of release 1.2, whole signoff run, recorded; SIGNOFF PASS, every own check passed; GDS, netlist, DEF and SPEF byte for byte SO13's, databases differing in the numbering of cell masters from the place stage on
+     - +26.5
+     - 0
+     - +12.1 / +3.0 (TT +8.1)
+     - 0
+     - 0
+     - 11,875 (62.6%)
+   * - PL1 to PL5, MP1
+     - 32ee38b
+     - 192
+     - probes: the place stage from SO15's global placement, at 8 threads and on one thread with the environment's size changed, with and without the setup repair's last threshold swap; the mirroring with the environment's size changed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - without the flag three placement databases in 18 stages (15, 2 and 1, with SO13 to SO15); with it one in 9 (with PL6 and SO16); one mirroring in 7 sessions
+   * - PL6
+     - 559657f (scripts without comments)
+     - 192
+     - probe: place, scan, tree and global route with ``-skip_crit_vt_swap`` on every setup repair
+     - +11.7 (global route)
+     - 0
+     - +18.2 / +9.9 (global route)
+     - 0
+     - \-
+     - \-
 
 2 Records
 =========
@@ -614,9 +654,10 @@ The records below give the causes, fixes and figures of the runs that decided so
   one hold miss.
 - ``hold_closure.rst``: HD2, SO10, CT1, SO11 and SO12, the cause of SO8's hold miss, hold repair by threshold
   swaps in the ECO, the clean builds SO11 and SO12, and release 1.1.
-- ``repeatability.rst``: CT2, CT3 and CT4, the tree stage's two outcomes, their cause in the mirroring's order,
-  the mirroring in a session of its own, and undated GDS and SPEF files.
-- ``drc_coverage.rst``: DW1 to DW25, DRC on further draws of windows of the release layout.
-- ``release_1_2.rst``: CT5, SO13, SO14 and HB1, the clean builds of release 1.2, its views and files, and the hold
+- ``repeatability.rst``: CT2 to CT5, MP1 and PL1 to PL6, the tree stage's two outcomes, their cause in the mirroring's order,
+  the mirroring in a session of its own, undated GDS and SPEF files, and the numbering of cell masters that
+  the setup repair's last threshold swap made follow memory addresses.
+- ``drc_coverage.rst``: DW1 to DW31, DRC on further draws of windows of the release layout.
+- ``release_1_2.rst``: CT5, SO13, SO14, SO15 and HB1, the clean builds of release 1.2, its views and files, and the hold
   buffers on the worst setup path.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.
