@@ -252,12 +252,16 @@ passed, recorded, with every figure of section 2 (``signoff.csv`` unchanged).
    * - final netlist, DEF, GDS, SPEF
      - ``88e2e32d5fb4``, ``e0da72c9a886``, ``cabce435b479``, ``00c59bc235a0``
      - equal
+   * - views (``make views check-views`` on SO15's build, 8 threads on CPUs 0 to 7): GDS, LEF, the four
+       Liberty files, netlist, both SPEF files, both mode constraints
+     - as in section 4
+     - equal; the view check passed with no miss
 
 A DEF written from SO15's placement and routed databases equals the one written from SO13's, and the route
 made the same markers (27,860, 6,488, 6,411, 268, 1, 1, 0), so the layout is SO13's. The databases differ
 only in the numbers that they give to the cell masters in use, which the place stage's setup repair assigns
 in an order that follows memory addresses (``repeatability.rst``, section 6). Release 1.2's delivered files
-therefore repeat byte for byte, but its databases repeat only up to that numbering. Commit 559657f removes
+therefore repeat byte for byte, views included, but its databases repeat only up to that numbering. Commit 559657f removes
 the cause, and changes the layout with it (run SO16).
 
 7 Not Checked
