@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================================
-Run Record: Repeatable Build, Probes CT2 to CT5, MP1 and PL1 to PL6
+Run Record: Repeatable Build, Probes CT2 to CT6, MP1 and PL1 to PL7
 =====================================================================
 
 1 Two Layouts from One Commit
@@ -208,7 +208,7 @@ Probes, each on SO15's global placement database (which is SO13's), compared by 
      - see below
 
 Placement databases written from that one global placement database: without the flag, 18 place stages (SO13,
-SO14, SO15, PL1 to PL4) gave three databases, 15 SO13's, 2 SO15's and 1 PL2's; with it, 9 (PL5's eight and SO16)
+SO14, SO15, PL1 to PL4) gave three databases, 15 SO13's, 2 SO15's and 1 PL2's; with it, 11 (PL5's eight, SO16 and PL7's two)
 gave one.
 
 PL4 shows that one thread is not enough: the order follows the addresses, and these shift with the size of
@@ -240,7 +240,12 @@ as well, endpoint by endpoint in an order that repeats. The layout changes: PL6 
      - +28.7; +18.7 / +5.9
 
 so 559657f is a new release candidate, built from a clean clone as run SO16 (``runs.rst``). SO16's place, tree
-and global-route databases are byte for byte PL6's. Release 1.2
+and global-route databases are byte for byte PL6's. Probe CT6 ran 559657f's tree stage three times more at 8
+threads (CPUs 0 to 7) from SO16's scan database, one with 1,234 more bytes in the environment: all three wrote
+SO16's tree database. Probe PL7 ran its place stage twice more at 8 threads from SO16's global placement
+database, with the environment as it was and with 4,321 more bytes: both wrote SO16's placement database. A
+third run of the route stage up to its global route, in the same probe, stopped at once, because its folder
+lacked the tree stage's folder that the script reads; it was not run again. Release 1.2
 keeps SO13's layout, whose databases repeat up to the numbering of masters.
 
 7 Not Checked

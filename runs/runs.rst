@@ -629,6 +629,16 @@ core. A dash means that the stage does not give the figure.
      - 0
      - \-
      - \-
+   * - CT6, PL7
+     - 559657f
+     - 192
+     - probes: the tree stage three times and the place stage twice at 8 threads from SO16's databases, CPUs 0 to 7, some with the environment's size changed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - every database equal to SO16's
 
 2 Records
 =========

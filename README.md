@@ -42,7 +42,7 @@ figures are theirs. Each figure names its commit and run (see `runs/runs.rst`).
 | Views | every view built and checked | `make views` and `make check-views` pass on SO13 (0 misses) | 32ee38b SO13 |
 | Build time | one session | synthesis to tree 14.5 min, route 1 h 49 min (25.4 GB peak), ECO 6.2 min, final stage 3.7 min, own checks and signoff run about 30 min: 2 h 44 min in all on 8 threads, other work sharing CPUs 8 to 14 | 32ee38b SO13 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, every own check passing; recorded; with the release bars SIGNOFF PASS with 29 checks passed (record included; frozen, antenna, rebuilt, levels and faults not applicable) | 32ee38b SO13 |
-| Repeatable build | release aim: a rebuild gives the delivered files | SO15, a third clean build of 32ee38b, wrote SO13's GDS, netlist, DEF, SPEF and views byte for byte and passed sign-off; its databases differ from SO13's in the numbering of cell masters, which the setup repair's last threshold swap takes from memory addresses (`runs/repeatability.rst`, section 6). Commit 559657f skips that step: 9 place stages gave one database, and SO16's tree and global-route databases equal probe PL6's; the layout changes | 32ee38b SO13, SO15; 559657f PL5, PL6, SO16 |
+| Repeatable build | release aim: a rebuild gives the delivered files | SO15, a third clean build of 32ee38b, wrote SO13's GDS, netlist, DEF, SPEF and views byte for byte and passed sign-off; its databases differ from SO13's in the numbering of cell masters, which the setup repair's last threshold swap takes from memory addresses (`runs/repeatability.rst`, section 6). Commit 559657f skips that step: 11 place stages gave one database, four tree stages one (probes PL6, CT6, run SO16), and SO16's global-route database equals probe PL6's; the layout changes | 32ee38b SO13, SO15; 559657f PL5 to PL7, CT6, SO16 |
 
 ## Status
 
