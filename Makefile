@@ -93,6 +93,13 @@ export ECO_HOLD_SWAPS        ?= 1
 # repair's detailed route stopped twice on a pin left without access (run SO3).
 export ECO_REPAIR ?= swaps
 
+# 1: every setup repair skips the tool's last threshold swap, whose visiting
+# order follows memory addresses and numbers the database's cell masters by
+# chance (run SO15, probes PL1 to PL7). Off by default: with it the layout
+# changes, and its clean build (run SO16) left 13 pins over the slew limit at
+# SS in lane 3's write decoder. Off, the flow builds release 1.2's layout.
+export SKIP_CRIT_VT_SWAP ?= 0
+
 .PHONY: all synth floorplan global_place place congestion cts route eco final signoff picture \
         ci ci-model ci-signoff ci-flow ci-early check-floorplan clean-flow FORCE
 all: place
@@ -182,7 +189,7 @@ $(GLOBAL_PLACE_ODB): $(BUILD)/place/global_inputs.sha
 
 PLACE_INPUTS := $(GLOBAL_PLACE_ODB) $(FUNC_SDC) flow/scripts/load.tcl \
                 flow/scripts/place.tcl flow/scripts/mirror.tcl flow/scripts/checks.tcl
-PLACE_VARS   := $(SS_LIBS) $(MACRO_LIBS) $(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(MIN_SIGNAL_LAYER) \
+PLACE_VARS   := $(SS_LIBS) $(MACRO_LIBS) $(SETUP_MARGIN_PS) $(SKIP_CRIT_VT_SWAP) $(SLEW_MARGIN_PCT) $(MIN_SIGNAL_LAYER) \
                 $(MAX_SIGNAL_LAYER) $(CELL_PAD_SITES)
 
 $(BUILD)/place/inputs.sha: $(GLOBAL_PLACE_ODB) FORCE
@@ -206,7 +213,7 @@ $(CONGESTION_PNG): $(PLACE_ODB) flow/scripts/congestion.tcl
 
 SCAN_CHAINS := $(BUILD)/cts/scan_chains.tsv
 BACKEND_TCL := flow/scripts/load.tcl flow/scripts/backend.tcl flow/scripts/checks.tcl
-BACKEND_VARS := $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SETUP_MARGIN_PS) \
+BACKEND_VARS := $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SETUP_MARGIN_PS) $(SKIP_CRIT_VT_SWAP) \
                 $(MIN_SIGNAL_LAYER) $(MAX_SIGNAL_LAYER) $(CELL_PAD_SITES)
 
 # Scan chains are stitched on the placed design, then the trees are built

@@ -252,8 +252,8 @@ foreach corner {ss ff} {
 # ============================================================================
 
 set hold_margin_ps 10
-# -skip_crit_vt_swap: see the setup repair in place.tcl
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_crit_vt_swap
+# crit_vt_swap_option: see load.tcl
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 {*}[crit_vt_swap_option]
 repair_hold_with_test_inputs_free $hold_margin_ps
 
 join_label_region

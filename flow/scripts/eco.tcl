@@ -311,8 +311,8 @@ proc repair_hold_by_swaps {margin_ps setup_margin_ps} {
 set hold_buffers 0
 if {$::env(ECO_REPAIR) eq "swaps"} {
   set held [hold_wires]
-  # -skip_crit_vt_swap: see the setup repair in place.tcl
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_crit_vt_swap \
+  # crit_vt_swap_option: see load.tcl
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 {*}[crit_vt_swap_option] \
     -sequence vt_swap -skip_last_gasp
   report_corner_slack "eco after threshold swaps"
   if {$::env(ECO_HOLD_SWAPS)} {
@@ -351,12 +351,12 @@ if {$::env(ECO_REPAIR) eq "swaps"} {
   # among the finished wires and may detour. (The swaps cannot come ahead of
   # the slew repair, which then fails to estimate the swapped cells' nets from
   # the incremental global route, RSZ-0074.)
-  # -skip_crit_vt_swap: see the setup repair in place.tcl
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_crit_vt_swap \
+  # crit_vt_swap_option: see load.tcl
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 {*}[crit_vt_swap_option] \
     -sequence vt_swap -skip_last_gasp
   report_corner_slack "eco after slew repair and threshold swaps"
-  # -skip_crit_vt_swap: see the setup repair in place.tcl
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_crit_vt_swap
+  # crit_vt_swap_option: see load.tcl
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 {*}[crit_vt_swap_option]
   repair_hold_with_test_inputs_free 5
 }
 

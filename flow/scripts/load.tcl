@@ -105,6 +105,23 @@ proc optimize_mirroring_alone {} {
   puts "optimize_mirroring_alone: $changed cells mirrored"
 }
 
+# The setup repair's last step swaps the threshold flavour of the cells in the
+# worst endpoints' fan-in cones, visiting them in the order of a hash table
+# keyed by their addresses in memory. The swaps were the same in every run, but
+# their order decides which cell masters the database numbers first, so that
+# runs from one database wrote databases that differed in those numbers alone
+# (run SO15 against SO13; probes PL2 and PL4, at 8 threads and on one thread
+# with another environment size; runs/repeatability.rst). SKIP_CRIT_VT_SWAP = 1
+# skips the step in every setup repair (the path repair before it swaps
+# thresholds too, in an order that repeats). It is off by default, because it
+# changes the layout and its clean build (run SO16) missed the slew limit.
+proc crit_vt_swap_option {} {
+  if {$::env(SKIP_CRIT_VT_SWAP)} {
+    return {-skip_crit_vt_swap}
+  }
+  return {}
+}
+
 # write_spef dates its header with the time of writing. The date is taken from
 # SOURCE_DATE_EPOCH instead (0 when unset), so that a rebuild repeats exactly.
 proc write_spef_dated {file} {

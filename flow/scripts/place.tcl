@@ -39,16 +39,8 @@ estimate_parasitics -placement
 # Setup repair
 # ============================================================================
 
-# Every setup repair of the flow skips the tool's last step, which swaps the
-# threshold flavour of the cells in the worst endpoints' fan-in cones. It
-# visits those cells in the order of a hash table keyed by their addresses in
-# memory. The swaps were the same in every run, but their order decides which
-# cell masters the database numbers first, so that runs from one database
-# wrote databases that differed in those numbers (run SO15 against SO13, and
-# probes PL2 and PL4, at 8 threads and on one thread with another environment
-# size; runs/repeatability.rst). The path repair before it swaps thresholds too,
-# in an order that repeats.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_crit_vt_swap
+# crit_vt_swap_option: see load.tcl
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 {*}[crit_vt_swap_option]
 global_connect
 settle_label_region
 detailed_placement

@@ -84,8 +84,8 @@ repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUT
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "global route after slew repair"
 set hold_margin_ps 10
-# -skip_crit_vt_swap: see the setup repair in place.tcl
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_crit_vt_swap
+# crit_vt_swap_option: see load.tcl
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 {*}[crit_vt_swap_option]
 repair_hold_with_test_inputs_free $hold_margin_ps
 join_label_region
 detailed_placement
@@ -124,8 +124,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 set_case_analysis 0 [get_ports scan_en]
-# -skip_crit_vt_swap: see the setup repair in place.tcl
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_crit_vt_swap
+# crit_vt_swap_option: see load.tcl
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 {*}[crit_vt_swap_option]
 join_label_region
 detailed_placement
 end_incremental_route $congestion "the second slew and setup repair"
