@@ -261,8 +261,9 @@ A DEF written from SO15's placement and routed databases equals the one written 
 made the same markers (27,860, 6,488, 6,411, 268, 1, 1, 0), so the layout is SO13's. The databases differ
 only in the numbers that they give to the cell masters in use, which the place stage's setup repair assigns
 in an order that follows memory addresses (``repeatability.rst``, section 6). Release 1.2's delivered files
-therefore repeat byte for byte, views included, but its databases repeat only up to that numbering. Commit 559657f removes
-the cause, and changes the layout with it (run SO16).
+therefore repeat byte for byte, views included, but its databases repeat only up to that numbering. Commit 559657f removed
+the cause and changed the layout with it; its clean build SO16 failed sign-off on slew, and the fix is now the
+option ``SKIP_CRIT_VT_SWAP``, off by default (``repeatability.rst``, section 6).
 
 7 Not Checked
 =============

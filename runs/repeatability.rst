@@ -215,8 +215,9 @@ PL4 shows that one thread is not enough: the order follows the addresses, and th
 the environment as well as with threads. MP1 shows that the mirroring, which runs in a session of its own
 since commit 362cd89, is not moved by the environment's size.
 
-Commit 559657f gives every setup repair of the flow (place, tree, both in the route stage and the ECO's)
-``-skip_crit_vt_swap``, with the reason in ``place.tcl``. The path repair before that step swaps thresholds
+Commit 559657f gave every setup repair of the flow (place, tree, both in the route stage and the ECO's)
+``-skip_crit_vt_swap``; since commit c05723d this is ``SKIP_CRIT_VT_SWAP = 1``, off by default, with the
+reason in ``load.tcl`` (see below). The path repair before that step swaps thresholds
 as well, endpoint by endpoint in an order that repeats. The layout changes: PL6 read, at SS and FF
 
 .. list-table::
@@ -239,20 +240,39 @@ as well, endpoint by endpoint in an order that repeats. The layout changes: PL6 
      - +11.7; +18.2 / +9.9
      - +28.7; +18.7 / +5.9
 
-so 559657f is a new release candidate, built from a clean clone as run SO16 (``runs.rst``). SO16's place, tree
+so 559657f was a new release candidate, built from a clean clone as run SO16 (below). SO16's place, tree
 and global-route databases are byte for byte PL6's. Probe CT6 ran 559657f's tree stage three times more at 8
 threads (CPUs 0 to 7) from SO16's scan database, one with 1,234 more bytes in the environment: all three wrote
 SO16's tree database. Probe PL7 ran its place stage twice more at 8 threads from SO16's global placement
 database, with the environment as it was and with 4,321 more bytes: both wrote SO16's placement database. A
 third run of the route stage up to its global route, in the same probe, stopped at once, because its folder
-lacked the tree stage's folder that the script reads; it was not run again. Release 1.2
+lacked the tree stage's folder that the script reads; it was not run again.
+
+Run SO16, ``make signoff NUM_THREADS=8 CPU_SET=8-14 SIGNOFF_ARGS=--record`` from a fresh clone at 559657f with
+an empty build folder, 13:21 to 16:20 UTC, ended **SIGNOFF FAIL**: 27 checks passed and ``electrical`` failed
+on 13 pins over the slew limit of 320 ps at SS (both modes), the worst 417.6 ps at
+``group/u_label_file/gen_write_decode[3].u_write_decoder/_390_/A``. Its net is driven by an ``AND3x1`` and
+carries 30.3 fF, 28.8 fF of it routed wire, read with OpenSTA on SO16's final database and SPEF. The other
+figures passed: setup +10.6 / +210.2 / +275.0 ps at SS / TT / FF after 15 threshold swaps in the ECO
+(-17.5 ps at SS before them), hold +3.2 / +4.9 / +4.8 ps, 62,340 placed cells, 0 router markers, drc and lvs
+clean, IR drop 0.92%. Every own check passed (scan shift, four-state, floorplan check); ``make`` returned 2,
+as the signoff run failed. Its route ran 7,597 s at 25.1 GB: the build ran 8 threads on the seven CPUs 8 to 14
+until 15:29, when the route's affinity was widened to CPUs 0 to 14 by hand, with nothing else running on them;
+the thread count stayed 8. Probes and a CI run shared CPUs 0 to 7 before that. Sign-off's drc on SO16's GDS with
+seeds 1 to 5 (CPUs 0 to 6, each in its own folder) passed.
+
+Commit c05723d therefore makes the skip an option, ``SKIP_CRIT_VT_SWAP``, off by default and part of each
+stage's stamp. The place stage of c05723d, from SO13's global placement database at 8 threads, wrote SO13's
+database with the option off and SO16's with it on. The default flow builds release 1.2's layout, whose
+databases repeat up to the numbering of masters; the option's layout needs the slew misses closed before it
+can be a release. Release 1.2
 keeps SO13's layout, whose databases repeat up to the numbering of masters.
 
 7 Not Checked
 =============
 
 The heap's effect on both orders is read from the tool's source and from the outcomes above, not traced in
-the running tool. No second clean build of commit 559657f has been compared with SO16 yet; its tree, route, ECO
-and final stages have each run once or twice (tree and global route in PL6 and SO16). Other steps that take an
-order from addresses may exist and be rare: 4 to 18 runs of a stage can miss them. Nothing here was run on
-another machine.
+the running tool. The option's route, ECO and final stages ran once (SO16), so their repeat is not shown; its
+place and tree stages repeated in 11 and 4 runs. Other steps that take an order from addresses may exist and
+be rare: 4 to 18 runs of a stage can miss them. SO16's slew misses were not repaired or traced further than
+the net above. Nothing here was run on another machine.

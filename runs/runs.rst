@@ -639,6 +639,16 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
      - every database equal to SO16's
+   * - SO16
+     - 559657f
+     - 192
+     - clean build with the setup repairs' last threshold swap skipped, whole signoff run; SIGNOFF FAIL on 13 pins over the slew limit at SS (worst 417.6 ps, lane 3's write decoder); every own check passed; drc with seeds 1 to 5 clean
+     - +10.6
+     - 0
+     - +3.2 / +4.8 (TT +4.9)
+     - 0
+     - 0
+     - 11,901 (62.7%)
 
 2 Records
 =========

@@ -42,7 +42,7 @@ figures are theirs. Each figure names its commit and run (see `runs/runs.rst`).
 | Views | every view built and checked | `make views` and `make check-views` pass on SO13 (0 misses) | 32ee38b SO13 |
 | Build time | one session | synthesis to tree 14.5 min, route 1 h 49 min (25.4 GB peak), ECO 6.2 min, final stage 3.7 min, own checks and signoff run about 30 min: 2 h 44 min in all on 8 threads, other work sharing CPUs 8 to 14 | 32ee38b SO13 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, every own check passing; recorded; with the release bars SIGNOFF PASS with 29 checks passed (record included; frozen, antenna, rebuilt, levels and faults not applicable) | 32ee38b SO13 |
-| Repeatable build | release aim: a rebuild gives the delivered files | SO15, a third clean build of 32ee38b, wrote SO13's GDS, netlist, DEF, SPEF and views byte for byte and passed sign-off; its databases differ from SO13's in the numbering of cell masters, which the setup repair's last threshold swap takes from memory addresses (`runs/repeatability.rst`, section 6). Commit 559657f skips that step: 11 place stages gave one database, four tree stages one (probes PL6, CT6, run SO16), and SO16's global-route database equals probe PL6's; the layout changes | 32ee38b SO13, SO15; 559657f PL5 to PL7, CT6, SO16 |
+| Repeatable build | release aim: a rebuild gives the delivered files | SO15, a third clean build of 32ee38b, wrote SO13's GDS, netlist, DEF, SPEF and views byte for byte and passed sign-off; its databases differ from SO13's in the numbering of cell masters, which the setup repair's last threshold swap takes from memory addresses (`runs/repeatability.rst`, section 6). `SKIP_CRIT_VT_SWAP=1` skips that step: 11 place stages gave one database and 4 tree stages one, but its layout's clean build SO16 failed sign-off on slew (13 pins at SS), so the option is off by default | 32ee38b SO13, SO15; 559657f PL5 to PL7, CT6, SO16; c05723d |
 
 ## Status
 
@@ -56,10 +56,11 @@ was not signed off (16 pins over the slew limit).
 
 A third clean build of commit 32ee38b (SO15, in a later session) passed sign-off and wrote the delivered files
 and views byte for byte, so integration can check a rebuild against the sums. Its databases differ from SO13's
-in the numbering of cell masters only, which came from the setup repair's last threshold swap. Commit 559657f,
-on main, skips that step in every setup repair; its layout differs from release 1.2's, and it becomes a
-release once two clean builds of it agree byte for byte and pass sign-off. Until then release 1.2 stands, and
-the scripts on main build the candidate, not release 1.2's layout; release 1.2 is rebuilt from its commit.
+in the numbering of cell masters only, which came from the setup repair's last threshold swap. Commit 559657f
+skipped that step in every setup repair; its clean build SO16 gave another layout, which failed sign-off with
+13 pins over the slew limit at SS (worst 417.6 ps in lane 3's write decoder). The skip is therefore the option
+`SKIP_CRIT_VT_SWAP`, off by default (commit c05723d), and the default flow builds release 1.2's layout, which
+stands.
 
 Closed: the specification, interface specification and review table; the reference model with its unit tests;
 the full RTL at `LABEL_DEPTH` 192, frozen at commit 87e8357 (last RTL change 0282a8e; later changes need a
@@ -76,10 +77,11 @@ one session; a build that repeats the released layout and delivered files (SO13 
 Open:
 
 - Release 1.2's databases repeat only up to the numbering of cell masters: SO15, a clean build of 32ee38b,
-  gave SO13's delivered files byte for byte but databases that differ in 73 to 123 bytes. Commit 559657f
-  removes the cause and changes the layout; it is a release candidate until two clean builds of it are
-  byte-equal and pass sign-off (run SO16 is the first; one build at 8 threads fills the machine's memory in
-  its route, so the second needs a session of its own).
+  gave SO13's delivered files byte for byte but databases that differ in 73 to 123 bytes. `SKIP_CRIT_VT_SWAP=1`
+  removes the cause, but its layout (run SO16) misses the slew limit on 13 pins at SS, from an `AND3x1` driving
+  30 fF of routed wire; the ECO repairs no slew in its default mode. Closing those pins, then two byte-equal
+  clean builds with the option, would give a release whose databases repeat too. One build at 8 threads fills
+  the machine's memory in its route, so two builds cannot run side by side.
 - The global-route estimate misjudges hold on paths that cross from one branch of the clock tree to
   another: the same scan path into a label entry read +26.6 ps on SO8's global route and -3.6 ps extracted
   (probe HD2). The ECO's threshold swaps close such misses of a few picoseconds; a larger one would need hold
