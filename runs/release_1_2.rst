@@ -203,7 +203,7 @@ was set by hand; the route stage's figures come from a new global route, good to
 
 SO14 is ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record`` from a fresh clone checked out at
 commit 32ee38b, with an empty build folder, started at 10:38 UTC after SO13's views and release run. It was
-stopped by hand at 11:14, 20 minutes into its route stage, because one build takes 2 h 44 min and the
+stopped at 11:14 with a signal, 20 minutes into its route stage, because one build takes 2 h 44 min and the
 session's work had to land first; a build at 8 threads fills the machine's memory in its route, so SO13 and
 SO14 could not run side by side. Every output that it wrote is byte for byte SO13's:
 

@@ -257,7 +257,7 @@ figures passed: setup +10.6 / +210.2 / +275.0 ps at SS / TT / FF after 15 thresh
 (-17.5 ps at SS before them), hold +3.2 / +4.9 / +4.8 ps, 62,340 placed cells, 0 router markers, drc and lvs
 clean, IR drop 0.92%. Every own check passed (scan shift, four-state, floorplan check); ``make`` returned 2,
 as the signoff run failed. Its route ran 7,597 s at 25.1 GB: the build ran 8 threads on the seven CPUs 8 to 14
-until 15:29, when the route's affinity was widened to CPUs 0 to 14 by hand, with nothing else running on them;
+until 15:29, when the route process's affinity was widened to CPUs 0 to 14 with taskset, nothing else running on them;
 the thread count stayed 8. Probes and a CI run shared CPUs 0 to 7 before that. Sign-off's drc on SO16's GDS with
 seeds 1 to 5 (CPUs 0 to 6, each in its own folder) passed.
 

@@ -582,7 +582,7 @@ core. A dash means that the stage does not give the figure.
    * - SO14
      - 32ee38b
      - 192
-     - second clean build of release 1.2, stopped by hand 20 min into its route; synthesis to global route byte for byte SO13's
+     - second clean build of release 1.2, stopped 20 min into its route; synthesis to global route byte for byte SO13's
      - \-
      - \-
      - \-
