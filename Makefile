@@ -84,6 +84,10 @@ export ECO_HOLD_MARGIN_PS    := 3
 # Hold repair in the ECO by threshold swaps on the data path and the capture
 # and launch clock branches, which move no pin and need no routing
 export ECO_HOLD_SWAPS        ?= 1
+# Slew repair in the ECO by swapping the driver of each pin over the slew
+# limit less this margin to its SL flavour (swaps mode): the final extraction
+# and sign-off read a little above the ECO's own
+export ECO_SLEW_MARGIN_PCT   := 5
 
 # The ECO's repair: swaps (threshold swaps for setup, which move no pin, with
 # no routing unless ECO_HOLD_BUFFERS is 1 and the extracted route misses hold,
@@ -93,15 +97,16 @@ export ECO_HOLD_SWAPS        ?= 1
 # repair's detailed route stopped twice on a pin left without access (run SO3).
 export ECO_REPAIR ?= swaps
 
-# 1: every setup repair skips the tool's last threshold swap, whose visiting
-# order follows memory addresses and numbers the database's cell masters by
-# chance (run SO15, probes PL1 to PL7). Off by default: with it the layout
-# changes, and its clean build (run SO16) left 13 pins over the slew limit at
-# SS in lane 3's write decoder. Off, the flow builds release 1.2's layout.
-export SKIP_CRIT_VT_SWAP ?= 0
+# 1 (the default): every setup repair skips the tool's last threshold swap,
+# whose visiting order follows memory addresses and numbers the database's
+# cell masters by chance (run SO15, probes PL1 to PL7). Its first clean build
+# (run SO16) left 13 pins over the slew limit at SS, which the route stage's
+# third slew repair and the ECO's slew swaps now take up. 0 gives the setup
+# repair of release 1.2, whose databases do not repeat byte for byte.
+export SKIP_CRIT_VT_SWAP ?= 1
 
 .PHONY: all synth floorplan global_place place congestion cts route eco final signoff picture \
-        ci ci-model ci-signoff ci-flow ci-early check-floorplan clean-flow FORCE
+        ci ci-model ci-scripts ci-signoff ci-flow ci-early check-floorplan clean-flow FORCE
 all: place
 
 # ============================================================================
@@ -245,7 +250,7 @@ $(BUILD)/eco/inputs.sha: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/extract.tcl flow/scripts/eco.tcl \
 	  -- $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) \
-	  $(ECO_HOLD_BUFFERS) $(ECO_HOLD_SWAPS)
+	  $(ECO_HOLD_BUFFERS) $(ECO_HOLD_SWAPS) $(ECO_SLEW_MARGIN_PCT)
 
 $(ECO_ODB): $(BUILD)/eco/inputs.sha
 	EXTRACT_ODB=$(ROUTE_ODB) EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) -log $(@D)/extract.log flow/scripts/extract.tcl
@@ -320,10 +325,14 @@ datasheet:
 
 # Every part runs even when an earlier one fails, and any failure fails ci
 ci:
-	$(MAKE) -k ci-model ci-signoff ci-flow ci-early check-floorplan
+	$(MAKE) -k ci-model ci-scripts ci-signoff ci-flow ci-early check-floorplan
 
 ci-model:
 	python3 -m pytest -q model/tests
+
+# Flow script tests that need no design: the ECO's slew report reader
+ci-scripts:
+	$(OPENROAD) flow/tests/eco_slew_report.tcl
 
 ci-signoff:
 	signoff run $(SIGNOFF) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci

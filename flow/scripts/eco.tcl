@@ -308,6 +308,134 @@ proc repair_hold_by_swaps {margin_ps setup_margin_ps} {
   return [dict size $swapped]
 }
 
+# ============================================================================
+# Slew repair by threshold swaps
+# ============================================================================
+
+# Pins over the slew limit less a margin on the extracted route, each with its
+# slew in ps, from the slew check's report. The limit is the tightest that the
+# views and the constraints set (the libraries' 320 ps); it is lowered by the
+# margin for the report, since the final extraction and sign-off's own read a
+# little above the ECO's, and raised back afterwards. A report line of any
+# other form stops the stage.
+proc slew_violators {margin_pct} {
+  set limit [sta::max_slew_check_limit]
+  if {![string is double -strict $limit] || $limit <= 0 || $limit > 1e6} {
+    error "eco: no slew limit to repair to ($limit)"
+  }
+  # With the test inputs free, as sign-off's shift mode times them, so that
+  # the scan enable's net is held too
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  set_max_transition [expr {$limit * (1.0 - $margin_pct / 100.0)}] [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -digits 2
+  set text [utl::redirectStringEnd]
+  set_max_transition $limit [current_design]
+  set_case_analysis 0 $test_inputs
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin lim slew slack]} {
+      error "eco: slew report line not understood: $line"
+    }
+    if {![dict exists $pins $pin] || [dict get $pins $pin] < $slew} {
+      dict set pins $pin $slew
+    }
+  }
+  return $pins
+}
+
+# The cell that drives a pin's net (the pin's own cell for an output pin), or
+# nothing when a port drives it
+proc slew_driver {pin_name} {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] eq "output"} {
+    return [get_cells -of_objects $pin]
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects [lindex $drivers 0]]
+}
+
+# A pin over the slew limit on the extracted route, where the route stage's
+# repair on the global route could not see it coming (a wire that detailed
+# routing made longer, a load that the global route underrated), gets its
+# driver swapped to the fastest threshold flavour, SL, which keeps the cell's
+# pins and so needs no new wire (run SO16 left 13 pins over the limit at SS;
+# an SL driver took a register's ten loads from 332 to 289 ps). A swap stands
+# only if the worst slew on the driver's pins falls, the worst hold slack with
+# the test inputs free stays at or above the lower of its value before and the
+# ECO's hold margin, and the worst setup slack at SS at or above the lower of
+# its value before and the ECO's setup margin; otherwise it is undone. A pin
+# left over the limit is named in the log and the slew check of sign-off
+# decides.
+proc repair_slew_by_swaps {margin_pct hold_margin_ps setup_margin_ps} {
+  set hold_floor  [expr {min([worst_hold_with_test_inputs_free], $hold_margin_ps)}]
+  set setup_floor [expr {min([worst_setup_with_test_inputs_held], $setup_margin_ps)}]
+  set swapped [dict create]
+  set tried [dict create]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins [slew_violators $margin_pct]
+    # Pins by driver, drivers in name order
+    set by_driver [dict create]
+    foreach pin [lsort [dict keys $pins]] {
+      set driver [slew_driver $pin]
+      if {$driver eq ""} {
+        puts "eco: $pin over the slew margin ([format %.1f [dict get $pins $pin]] ps) is driven by a port"
+        continue
+      }
+      dict lappend by_driver [get_full_name $driver] $pin
+    }
+    set accepted 0
+    foreach name [lsort [dict keys $by_driver]] {
+      set driver_pins [dict get $by_driver $name]
+      set worst_before 0.0
+      foreach pin $driver_pins {
+        set worst_before [expr {max($worst_before, [dict get $pins $pin])}]
+      }
+      set inst   [get_cells $name]
+      set master [get_property $inst ref_name]
+      set twin   [threshold_twin $master SL]
+      if {[dict exists $tried $name] || [regexp {_SL$} $master] || $twin eq ""} {
+        puts [format "eco: %s (%s) drives %d pins over the slew margin, up to %.1f ps, and has no faster flavour left" \
+                $name $master [llength $driver_pins] $worst_before]
+        continue
+      }
+      dict set tried $name 1
+      replace_cell $inst $twin
+      set worst_after 0.0
+      foreach pin $driver_pins {
+        set worst_after [expr {max($worst_after, [get_property [get_pins $pin] slew_max])}]
+      }
+      set hold_after  [worst_hold_with_test_inputs_free]
+      set setup_after [worst_setup_with_test_inputs_held]
+      if {$worst_after < $worst_before - 0.05 && $hold_after >= $hold_floor && $setup_after >= $setup_floor} {
+        dict set swapped $name [list $master [get_name $twin]]
+        incr accepted
+        puts [format "eco: %s %s -> %s for slew on %d pins: %.1f -> %.1f ps, worst hold %.1f ps, worst setup at SS %.1f ps" \
+                $name $master [get_name $twin] [llength $driver_pins] $worst_before $worst_after $hold_after $setup_after]
+      } else {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        puts [format "eco: %s %s -> %s for slew undone: %.1f -> %.1f ps, worst hold %.1f ps, worst setup at SS %.1f ps" \
+                $name $master [get_name $twin] $worst_before $worst_after $hold_after $setup_after]
+      }
+    }
+    if {$accepted == 0} {
+      break
+    }
+  }
+  # The test inputs are held at 0 again, as the flow times setup
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return [dict size $swapped]
+}
+
 set hold_buffers 0
 if {$::env(ECO_REPAIR) eq "swaps"} {
   set held [hold_wires]
@@ -320,6 +448,10 @@ if {$::env(ECO_REPAIR) eq "swaps"} {
     puts "eco: $hold_swaps threshold swaps for hold"
     report_corner_slack "eco after threshold swaps for hold"
   }
+  set slew_swaps [repair_slew_by_swaps $::env(ECO_SLEW_MARGIN_PCT) $::env(ECO_HOLD_MARGIN_PS) \
+                    $::env(ECO_SETUP_MARGIN_PS)]
+  puts "eco: $slew_swaps threshold swaps for slew"
+  report_corner_slack "eco after threshold swaps for slew"
   restore_wires $held
   # A hold miss on the extracted route gets buffers, which are routed below.
   # The route stage repairs hold on the global route with a margin, and the

@@ -113,8 +113,8 @@ proc optimize_mirroring_alone {} {
 # (run SO15 against SO13; probes PL2 and PL4, at 8 threads and on one thread
 # with another environment size; runs/repeatability.rst). SKIP_CRIT_VT_SWAP = 1
 # skips the step in every setup repair (the path repair before it swaps
-# thresholds too, in an order that repeats). It is off by default, because it
-# changes the layout and its clean build (run SO16) missed the slew limit.
+# thresholds too, in an order that repeats), and is the default; 0 restores
+# the setup repair of release 1.2.
 proc crit_vt_swap_option {} {
   if {$::env(SKIP_CRIT_VT_SWAP)} {
     return {-skip_crit_vt_swap}

@@ -144,6 +144,25 @@ join_label_region
 detailed_placement
 end_incremental_route $congestion "the second hold repair"
 
+# Slew once more on the final global route, since nothing repaired it after
+# the hold repair: its new cells and the incremental route that follows move
+# wires. In run SO16 a label write decoder's net (an AND3x1 driving three
+# loads over 33 um) left that route 24.6 fF long (a full global route of the
+# stage's database read 354 ps at its far pin) and was extracted at 417.6 ps
+# against the 320 ps limit. This repair is of slew and capacitance alone: with
+# the wire length limit as well it buffered 194 more nets on SO16's route and
+# took hold at FF from +9.9 to -22.5 ps (probe RT17); alone, on a full global
+# route of SO16's final one, it buffered 2 nets, left no pin over the margin,
+# and moved hold at FF by 0.4 ps (probe V1). The ECO's threshold swaps repair
+# what the extracted route still misses.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT)
+set_case_analysis 0 [get_ports scan_en]
+join_label_region
+detailed_placement
+end_incremental_route $congestion "the third slew repair"
+
 # ============================================================================
 # Antennas
 # ============================================================================
