@@ -268,7 +268,68 @@ databases repeat up to the numbering of masters; the option's layout needs the s
 can be a release. Release 1.2
 keeps SO13's layout, whose databases repeat up to the numbering of masters.
 
-7 Not Checked
+7 SO16's Slew Misses
+====================
+
+Probe SL1 read SO16's final database and SPEF with OpenSTA at SS. The 13 pins over the limit lie
+on two nets of the label file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Net (SO16)
+     - Write decoder 3's ``_028_``
+     - ``read_address[36]``'s QN net
+   * - driver, loads
+     - ``_140_`` ``AND3x1`` (L) at x 48.9 um; an ``AND2x2`` 25 um east, two buffers 8 and 3.5 um west and east
+     - the ``SDFHx1`` (L) register; nine gate inputs and a scan input
+   * - extracted: worst slew, wire
+     - 417.6 ps at ``_390_/A``; 28.8 fF of 30.3 fF
+     - 331.9 ps
+   * - placement estimate on SO16's last global-route database
+     - 102.6 ps, 5.9 fF of wire
+     - 172.5 ps
+   * - a full global route of SO16's last global-route database
+     - 354.4 ps, 24.6 fF of wire
+     - 198.1 ps
+   * - driver swapped to SL, timed again (SL1)
+     - 367.4 ps
+     - 289.0 ps
+
+The decoder's net reads over the limit on the global route itself, so the route stage could have seen it: its
+last repair of slew comes before its last hold repair, which placed 146 buffers, and the incremental route
+after that repair left the net long. The register's net reads 198 ps on the global route and 332 ps
+extracted, beyond what the route stage's margin of 20% takes in; only a repair on the extracted route reaches
+it, and an SL driver closes it with no new wire.
+
+Probe RT17 ran the route stage of the draft fix from SO16's tree database (8 threads, CPUs 0 to 7) up to its
+global-route database: to the second hold repair every figure was SO16's, and a third repair of slew with
+the wire length limit found 6 slew violations and 194 long wires, placed 211 buffers and took hold to -12.6 ps
+at SS and -22.5 ps at FF. Probe V1 routed SO16's last global-route database again in full (7 threads, CPUs 8
+to 14), so that its figures are near but not equal to the stage's own (1 pin over 320 ps, 20 over 256 ps,
+hold at FF -0.8 ps): a repair of slew and capacitance alone placed 3 buffers on 2 nets, left no pin over
+256 ps and moved hold at FF by 0.4 ps.
+
+Commit d0eac2d therefore
+
+- repairs slew and capacitance once more on the route stage's final global route, after its last hold
+  repair, with the margin of the earlier repairs and no wire length limit, in an incremental step of its own;
+- gives the ECO (in its default mode of threshold swaps) a slew repair: each pin over the limit less
+  ``ECO_SLEW_MARGIN_PCT`` (5%) has its driver swapped to SL, in name order, up to three passes; a swap stands
+  if the worst slew on the driver's pins falls and the worst hold (test inputs free) and setup at SS stay at
+  or above the lower of their value before and the ECO's margins. The pins are read from the slew check's
+  report, and a report line of another form stops the stage; ``make ci`` tests that reader on a good and a
+  bad report (``flow/tests/eco_slew_report.tcl``), and the test failed as it should on a copy of the stage
+  script whose reader passes over such a line;
+- makes ``SKIP_CRIT_VT_SWAP = 1`` the default.
+
+Probe E17 ran d0eac2d's ECO stage on SO16's routed database and extraction (8 threads, CPUs 8 to 14): after
+SO16's 15 swaps for setup and none for hold it swapped ``_140_`` to SL (417.6 to 367.4 ps) and the register
+(331.9 to 289.1 ps), with hold at +3.2 ps and setup at +10.6 ps unchanged; the four pins of the decoder's net
+stayed over the limit, which the route stage's new repair is for.
+
+8 Not Checked
 =============
 
 The heap's effect on both orders is read from the tool's source and from the outcomes above, not traced in

@@ -155,13 +155,48 @@ end_incremental_route $congestion "the second hold repair"
 # route of SO16's final one, it buffered 2 nets, left no pin over the margin,
 # and moved hold at FF by 0.4 ps (probe V1). The ECO's threshold swaps repair
 # what the extracted route still misses.
+#
+# Only the new and resized cells move in its legalisation, so that the
+# incremental route redoes their nets alone: with every cell free to move
+# (run SO17, commit d0eac2d) that route stopped on a clock net of the label
+# file (GRT-0183, heap underflow in the maze routing). Should it stop all the
+# same, the design is routed again in full, as after the first repair.
+proc placed_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+set masters_before [placed_masters]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT)
 set_case_analysis 0 [get_ports scan_en]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 join_label_region
 detailed_placement
-end_incremental_route $congestion "the third slew repair"
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {end_incremental_route $congestion "the third slew repair"} message]} {
+  puts "route: the incremental global route after the third slew repair stopped ($message);\
+        the design is routed again in full"
+  file delete -force $congestion
+  global_route -allow_congestion -congestion_report_file $congestion
+  check_overflow $congestion "the third slew repair, routed in full"
+  estimate_parasitics -global_routing
+  report_corner_slack "global route after the third slew repair, routed in full"
+}
 
 # ============================================================================
 # Antennas
