@@ -169,34 +169,51 @@ proc placed_masters {} {
   return $masters
 }
 
+proc legalise_new_cells {masters_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_label_region
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc end_incremental_or_full {congestion stage} {
+  if {[catch {end_incremental_route $congestion $stage} message]} {
+    puts "route: the incremental global route after $stage stopped ($message);\
+          the design is routed again in full"
+    file delete -force $congestion
+    global_route -allow_congestion -congestion_report_file $congestion
+    check_overflow $congestion "$stage, routed in full"
+    estimate_parasitics -global_routing
+    report_corner_slack "global route after $stage, routed in full"
+  }
+}
+
 set masters_before [placed_masters]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT)
 set_case_analysis 0 [get_ports scan_en]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-join_label_region
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {[catch {end_incremental_route $congestion "the third slew repair"} message]} {
-  puts "route: the incremental global route after the third slew repair stopped ($message);\
-        the design is routed again in full"
-  file delete -force $congestion
-  global_route -allow_congestion -congestion_report_file $congestion
-  check_overflow $congestion "the third slew repair, routed in full"
-  estimate_parasitics -global_routing
-  report_corner_slack "global route after the third slew repair, routed in full"
-}
+legalise_new_cells $masters_before
+end_incremental_or_full $congestion "the third slew repair"
+
+# Hold once more, since the slew repair speeds up paths: in run SO18 its 12
+# buffers on 6 nets took hold at FF on the global route from +9.9 to -3.1 ps.
+# Its cells are legalised and routed as the slew repair's.
+set masters_before [placed_masters]
+global_route -start_incremental
+repair_hold_with_test_inputs_free $::env(FINAL_HOLD_MARGIN_PS)
+legalise_new_cells $masters_before
+end_incremental_or_full $congestion "the third hold repair"
 
 # ============================================================================
 # Antennas
