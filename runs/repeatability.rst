@@ -329,6 +329,21 @@ SO16's 15 swaps for setup and none for hold it swapped ``_140_`` to SL (417.6 to
 (331.9 to 289.1 ps), with hold at +3.2 ps and setup at +10.6 ps unchanged; the four pins of the decoder's net
 stayed over the limit, which the route stage's new repair is for.
 
+Run SO17, ``make signoff NUM_THREADS=8 CPU_SET=0-7 SIGNOFF_ARGS=--record`` from a fresh clone at d0eac2d with
+an empty build folder (17:48 UTC), wrote SO16's placement and tree databases byte for byte, and its route stage
+read SO16's figures up to the second hold repair. The third slew repair found 6 slew violations and placed 12
+buffers on 6 nets; the incremental global route after it stopped with GRT-0183 (heap underflow during 3D maze
+routing) on a clock net of the label file, ``clknet_0_group/u_label_file/gen_entry[142].entry_clock``, and the
+stage failed 33 min in. Every cell had been free to move in the legalisation before that route. Commit 1d398c4
+locks the cells that the repair did not add or resize for the legalisation, as the ECO does, so that the
+incremental route redoes the new cells' nets alone, and routes the design in full should it stop all the same.
+
+Run SO18, the same from a fresh clone at 1d398c4 (18:56 UTC), passed that route with no overflow, but hold at
+FF on the global route fell from +9.9 to -3.1 ps (TNS -4.5 ps), setup at SS staying +11.7 ps: the repaired
+nets' slow edges had held some hold paths back. SO18 was stopped as its detailed routing began, since an
+extracted hold miss of that size is more than the ECO's swaps have closed. Commit 3a04c28 repairs hold once
+more after the third slew repair, at ``FINAL_HOLD_MARGIN_PS``, legalised and routed in the same way.
+
 8 Not Checked
 =============
 

@@ -649,6 +649,36 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - 11,901 (62.7%)
+   * - SL1, RT17, V1, E17
+     - 559657f, d0eac2d
+     - 192
+     - probes on SO16's databases: the slew misses' two nets read extracted, on the placement estimate and on a full global route, and with SL drivers; the route stage with a third slew repair (wire length limit included) up to its global route; a third repair of slew alone on a full global route; d0eac2d's ECO on SO16's route
+     - +7.1 (RT17, global route)
+     - 0
+     - -12.6 / -22.5 (RT17, global route)
+     - 0
+     - \-
+     - E17: 2 SL swaps for slew, the register's net 331.9 to 289.1 ps, the decoder's 417.6 to 367.4 ps
+   * - SO17
+     - d0eac2d
+     - 192
+     - clean build; stopped in the route stage, 33 min in: GRT-0183 (heap underflow in maze routing, a label file clock net) in the incremental route after the third slew repair (12 buffers on 6 nets)
+     - +11.7 (global route, before the third repair)
+     - 0
+     - +18.2 / +9.9 (same)
+     - 0
+     - \-
+     - \-
+   * - SO18
+     - 1d398c4
+     - 192
+     - clean build; the third slew repair's incremental route passed with existing cells locked, but hold at FF on the global route fell to -3.1 ps; stopped as detailed routing began
+     - +11.7 (global route)
+     - 0
+     - +18.2 / -3.1 (global route)
+     - 0
+     - \-
+     - \-
 
 2 Records
 =========
