@@ -2,9 +2,9 @@
 .. drc_coverage.rst: DRC on further draws of windows of the release GDS
 .. ============================================================================
 
-=========================================
-Run Record: DRC Coverage, Runs DW1 to DW31
-=========================================
+==========================================
+Run Record: DRC Coverage, Runs DW1 to DW36
+==========================================
 
 1 Runs
 ======
@@ -67,9 +67,44 @@ past a window and its margin of about 0.6 um are passed over. Placing windows by
 window of seed 4, whose only shapes on that layer lay in the margin, one column east; the script now stops
 when two windows of a draw fall on one place, or a window holds no clipped shape.
 
-3 Not Checked
+3 Release 1.3, Runs DW32 to DW36
+================================
+
+Release 1.3 (commit 3a04c28, run SO19) is a new layout, so its GDS was drawn again. Runs DW32 to DW36 are
+``signoff run signoff/vertex_grouper.toml --only drc --seed N -j 4 --out FOLDER`` for seeds 1 to 5, each in a
+folder of its own on CPUs 4 to 7, one after another from 22:13 to 22:53 UTC (about 8 min each, beside SO19's
+release run and run SO20), in a checkout of commit 3a04c28 whose build folder held SO19's final database and
+GDS. The default draw is the one of SO19's own signoff run. ``drc_windows_1_3.txt`` is
+``flow/scripts/drc_windows.py`` on those six folders.
+
+Every draw passed: no marker outside the rule classes that stock blocks also break (33,771 to 39,286 of those
+a draw, not judged). The same six draws reached 147 windows on release 1.2's GDS too (section 2); which
+windows differ between the two layouts was not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Draws (SO19's GDS)
+     - Windows drawn
+     - Union of windows
+     - Share of the die
+   * - default draw
+     - 48
+     - 48
+     - 20.0%
+   * - default and seeds 1 to 5
+     - 288
+     - 147
+     - 61.2%
+
+Release 1.3's layout has therefore been checked on 147 of the 240 windows; 93 were not drawn on it. Release
+1.2's layout was checked on 210 windows (section 2).
+
+4 Not Checked
 =============
 
 No window was checked over the memory macros' own area beyond what the draws reached, and the macros
 themselves are black boxes in the deck (their LEF pins only). The 30 windows listed as never drawn in
-``drc_windows.txt`` were not checked by the deck.
+``drc_windows.txt`` were not checked by the deck on release 1.2's layout, nor the 93 listed in
+``drc_windows_1_3.txt`` on release 1.3's.

@@ -344,11 +344,17 @@ nets' slow edges had held some hold paths back. SO18 was stopped as its detailed
 extracted hold miss of that size is more than the ECO's swaps have closed. Commit 3a04c28 repairs hold once
 more after the third slew repair, at ``FINAL_HOLD_MARGIN_PS``, legalised and routed in the same way.
 
+Run SO19, the same from a fresh clone at 3a04c28 (19:27 to 22:13 UTC, CPUs 0 to 7), ended **SIGNOFF PASS**
+with every own check passing: the third hold repair placed 6 buffers and took hold at FF on the global route
+back to +10.0 ps; on the extracted route the ECO made 11 threshold swaps for setup (-13.6 to +1.8 ps at SS),
+none for hold and none for slew, since no pin was over 304 ps; sign-off read setup +1.8 ps, hold +4.2 / +5.7 /
++3.7 ps at SS / TT / FF and no pin over the slew limit. SO19 is release 1.3 (``release_1_3.rst``), and run
+SO20, the second clean build of 3a04c28, is compared with it there.
+
 8 Not Checked
 =============
 
 The heap's effect on both orders is read from the tool's source and from the outcomes above, not traced in
-the running tool. The option's route, ECO and final stages ran once (SO16), so their repeat is not shown; its
-place and tree stages repeated in 11 and 4 runs. Other steps that take an order from addresses may exist and
-be rare: 4 to 18 runs of a stage can miss them. SO16's slew misses were not repaired or traced further than
-the net above. Nothing here was run on another machine.
+the running tool. Other steps that take an order from addresses may exist and be rare: 2 to 18 runs of a stage
+can miss them. The cause of GRT-0183 inside the global router was not traced; the stage's fallback to a full
+route after it has not run. Nothing here was run on another machine.

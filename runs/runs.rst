@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12 and SO13 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16 and SO19 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -679,6 +679,36 @@ core. A dash means that the stage does not give the figure.
      - 0
      - \-
      - \-
+   * - SO19
+     - 3a04c28
+     - 192
+     - clean build, release 1.3: third slew repair (12 buffers on 6 nets) and third hold repair (6 buffers) on the final global route, 11 ECO threshold swaps for setup; whole signoff run, recorded; SIGNOFF PASS, every own check passed; views and their check pass
+     - +1.8
+     - 0
+     - +4.2 / +3.7 (TT +5.7)
+     - 0
+     - 0
+     - 11,903 (62.7%)
+   * - SO20
+     - 3a04c28
+     - 192
+     - second clean build of release 1.3, CPUs 8 to 14; placement, tree and global-route databases byte for byte SO19's; see ``release_1_3.rst`` for the rest
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - DW32 to DW36
+     - 3a04c28
+     - 192
+     - drc on SO19's GDS with seeds 1 to 5, each in its own folder
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in every draw
+     - \-
 
 2 Records
 =========
@@ -704,10 +734,12 @@ The records below give the causes, fixes and figures of the runs that decided so
   one hold miss.
 - ``hold_closure.rst``: HD2, SO10, CT1, SO11 and SO12, the cause of SO8's hold miss, hold repair by threshold
   swaps in the ECO, the clean builds SO11 and SO12, and release 1.1.
-- ``repeatability.rst``: CT2 to CT5, MP1 and PL1 to PL6, the tree stage's two outcomes, their cause in the mirroring's order,
+- ``repeatability.rst``: CT2 to CT5, MP1, PL1 to PL7, CT6, SO16 to SO19, SL1, RT17, V1 and E17, the tree stage's two outcomes, their cause in the mirroring's order,
   the mirroring in a session of its own, undated GDS and SPEF files, and the numbering of cell masters that
-  the setup repair's last threshold swap made follow memory addresses.
+  the setup repair's last threshold swap made follow memory addresses, and the slew and hold repairs that close
+  the layout without that swap.
 - ``drc_coverage.rst``: DW1 to DW31, DRC on further draws of windows of the release layout.
 - ``release_1_2.rst``: CT5, SO13, SO14, SO15 and HB1, the clean builds of release 1.2, its views and files, and the hold
   buffers on the worst setup path.
+- ``release_1_3.rst``: SO19 and SO20, the clean builds of release 1.3, its views and files.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.
