@@ -202,9 +202,13 @@ release 1.2's):
 4 Run SO20
 ==========
 
-SO20 is the same command from another fresh clone at commit 3a04c28 with an empty build folder, on CPUs 8 to
-14 (8 threads), started at 21:10 UTC so that its detailed route would begin as SO19's ended; a script would
-have held SO20's route process (SIGSTOP) had free memory fallen under 6 GB, and it did not. Compared so far:
+SO20 is the same command from another fresh clone at commit 3a04c28 with an empty build folder, 8 threads,
+started at 21:10 UTC so that its detailed route would begin as SO19's ended, and uninterrupted. It ran on
+CPUs 8 to 14 until 23:32, when its route process's affinity was widened to CPUs 0 to 14 with taskset (the
+thread count stayed 8), after SO19's release run, the DRC draws and a CI run had ended on CPUs 0 to 7. A
+script would have held SO20's route process (SIGSTOP) had free memory fallen under 6 GB while SO19's route
+ran; it never did. Its route took 8,206 s at 24.8 GB, the ECO 332 s. Every own check passed (scan shift 16 chains in 860 cycles, four-state, clock report, floorplan
+check); its signoff run was still running when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -213,18 +217,29 @@ have held SO20's route process (SIGSTOP) had free memory fallen under 6 GB, and 
    * - Output (SO20 against SO19)
      - SHA-256 (first 12 digits)
      - Result
-   * - synthesis netlist, placement, scan, tree
-     - ``810e693ad0d4``, ``ce7fd658a9c4``, ``268674f6787c``, ``ef8de3a8e6e1``
+   * - synthesis netlist, floorplan, global placement
+     - ``810e693ad0d4``, ``cb4887685e0c``, ``b9ae2f902398``
      - equal
-   * - global route
-     - ``3ad5a94c61df``
+   * - placement, scan, tree
+     - ``ce7fd658a9c4``, ``268674f6787c``, ``ef8de3a8e6e1``
      - equal
-   * - routed, ECO and final databases, netlist, DEF, GDS, SPEF
-     - section 3
-     - not yet compared: SO20's route was running when this record was written
+   * - global route, route
+     - ``3ad5a94c61df``, ``8af22a6b437d``
+     - equal
+   * - extraction of the route, ECO database
+     - ``7482df48796f``, ``c2d3e020b75a``
+     - equal
+   * - final database, netlist, DEF, GDS, SPEF
+     - ``e13ca7b9079d``, ``d1070c539e95``, ``5ddc499aff08``, ``fbcd2831b649``, ``a2952304ccdf``
+     - equal
+
+The ECO made the same 11 threshold swaps (setup +1.8 ps at SS) and no swap for hold or slew. Two clean builds
+of commit 3a04c28 therefore give byte-equal tree, routed and final databases, final netlist and GDS. The
+views were not built from SO20's database; since the netlist, GDS and SPEF equal SO19's, those three views
+would be the same files, and the Liberty and abstract views were not compared.
 
 5 Not Checked
 =============
 
-The comparison of section 4 stops at the global route until SO20 ends. The 93 windows of SO19's GDS that no
+SO20's views were not built. The 93 windows of SO19's GDS that no
 DRC draw reached were not checked (``drc_coverage.rst``, section 3).

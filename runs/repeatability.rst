@@ -349,7 +349,8 @@ with every own check passing: the third hold repair placed 6 buffers and took ho
 back to +10.0 ps; on the extracted route the ECO made 11 threshold swaps for setup (-13.6 to +1.8 ps at SS),
 none for hold and none for slew, since no pin was over 304 ps; sign-off read setup +1.8 ps, hold +4.2 / +5.7 /
 +3.7 ps at SS / TT / FF and no pin over the slew limit. SO19 is release 1.3 (``release_1_3.rst``), and run
-SO20, the second clean build of 3a04c28, is compared with it there.
+SO20, the second clean build of 3a04c28, wrote every database, the final netlist and the GDS of SO19 byte
+for byte (``release_1_3.rst``, section 4).
 
 8 Not Checked
 =============

@@ -692,10 +692,10 @@ core. A dash means that the stage does not give the figure.
    * - SO20
      - 3a04c28
      - 192
-     - second clean build of release 1.3, CPUs 8 to 14; placement, tree and global-route databases byte for byte SO19's; see ``release_1_3.rst`` for the rest
-     - \-
-     - \-
-     - \-
+     - second clean build of release 1.3, CPUs 8 to 14 (route widened to 0 to 14 at 23:32); every database, the final netlist, DEF, GDS and SPEF byte for byte SO19's; every own check passed
+     - +1.8 (ECO)
+     - 0
+     - +4.2 / +3.7 (ECO)
      - 0
      - \-
      - \-
