@@ -208,7 +208,8 @@ CPUs 8 to 14 until 23:32, when its route process's affinity was widened to CPUs 
 thread count stayed 8), after SO19's release run, the DRC draws and a CI run had ended on CPUs 0 to 7. A
 script would have held SO20's route process (SIGSTOP) had free memory fallen under 6 GB while SO19's route
 ran; it never did. Its route took 8,206 s at 24.8 GB, the ECO 332 s. Every own check passed (scan shift 16 chains in 860 cycles, four-state, clock report, floorplan
-check); its signoff run was still running when this record was written.
+check), and its signoff run ended **SIGNOFF PASS** with 28 checks passed and the figures of section 2
+(``signoff.csv`` written equal to SO19's); ``make`` returned 0 at 00:27 UTC (3 h 17 min).
 
 .. list-table::
    :header-rows: 1

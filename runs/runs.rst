@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16 and SO19 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16, SO19 and SO20 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -692,10 +692,10 @@ core. A dash means that the stage does not give the figure.
    * - SO20
      - 3a04c28
      - 192
-     - second clean build of release 1.3, CPUs 8 to 14 (route widened to 0 to 14 at 23:32); every database, the final netlist, DEF, GDS and SPEF byte for byte SO19's; every own check passed
-     - +1.8 (ECO)
+     - second clean build of release 1.3, CPUs 8 to 14 (route widened to 0 to 14 at 23:32); every database, the final netlist, DEF, GDS and SPEF byte for byte SO19's; whole signoff run, recorded; SIGNOFF PASS, every own check passed
+     - +1.8
      - 0
-     - +4.2 / +3.7 (ECO)
+     - +4.2 / +3.7 (TT +5.7)
      - 0
      - \-
      - \-

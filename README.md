@@ -41,7 +41,7 @@ commit 3a04c28, 2 h 46 min, which ended **SIGNOFF PASS** with 28 checks passed a
 | Views | every view built and checked | `make views` and `make check-views` pass on SO19 (0 misses) | 3a04c28 SO19 |
 | Build time | one session | synthesis to tree 14.5 min, route 1 h 52 min (24.9 GB peak), ECO 3.8 min, final stage 3.6 min, own checks and signoff run about 31 min: 2 h 46 min in all on 8 threads, run SO20 sharing CPUs 8 to 14 from 21:10 | 3a04c28 SO19 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, every own check passing; recorded; with the release bars SIGNOFF PASS with 29 checks passed (record included; frozen, antenna, rebuilt, levels and faults not applicable) | 3a04c28 SO19 |
-| Repeatable build | release aim: a rebuild gives the delivered files and databases | SO20, a second uninterrupted clean build of 3a04c28, wrote SO19's tree, global-route, routed, ECO and final databases, final netlist, DEF, GDS and SPEF byte for byte, and passed every own check (`runs/release_1_3.rst`, section 4); SO19's placement and tree databases are also those of SO16 to SO18. SO20's signoff run was still running when this table was written | 3a04c28 SO19, SO20; 559657f SO16; d0eac2d SO17; 1d398c4 SO18 |
+| Repeatable build | release aim: a rebuild gives the delivered files and databases | SO20, a second uninterrupted clean build of 3a04c28, wrote SO19's tree, global-route, routed, ECO and final databases, final netlist, DEF, GDS and SPEF byte for byte, and ended SIGNOFF PASS with every own check passing (`runs/release_1_3.rst`, section 4); SO19's placement and tree databases are also those of SO16 to SO18 | 3a04c28 SO19, SO20; 559657f SO16; d0eac2d SO17; 1d398c4 SO18 |
 
 ## Status
 
@@ -59,9 +59,9 @@ limit less 5% to SL in the ECO, which closed the 13 slew misses of that layout's
 from run to run; release 1.0 (commit 30b9cf7, run SO7) was not signed off.
 
 Run SO20, a second uninterrupted clean build of commit 3a04c28 from a fresh clone, wrote every database of
-SO19 (tree, global route, route, ECO, final), the final netlist, DEF, GDS and SPEF byte for byte, and passed
-every own check; its signoff run was still running when this was written. The build therefore repeats
-the released layout, its databases included.
+SO19 (tree, global route, route, ECO, final), the final netlist, DEF, GDS and SPEF byte for byte, and ended
+SIGNOFF PASS with every own check passing. The build therefore repeats the released layout, its databases
+included.
 
 Closed: the specification, interface specification and review table; the reference model with its unit tests;
 the full RTL at `LABEL_DEPTH` 192, frozen at commit 87e8357 (last RTL change 0282a8e; later changes need a
