@@ -73,17 +73,28 @@ export MAX_WIRE_LENGTH_UM    := 50
 # G14 and G15 left +6.8 ps there with a margin of 10 and of 20 ps alike, the
 # latter with 2,966 more buffers and 12 pins over the slew limit.
 export FINAL_HOLD_MARGIN_PS  := 10
-export ECO_SETUP_MARGIN_PS   := 10
+# Setup margin of the ECO's threshold swaps at SS. With 10 ps the tool's swap
+# stopped at +1.8 ps on run SO19's route; with 20 ps it reached +14.9 ps and
+# the ECO's own setup swaps +21.1 ps (trials SU1 and SU2)
+export ECO_SETUP_MARGIN_PS   := 20
 # Hold buffers in the ECO, inserted only when the extracted route misses hold
 # (run SO8: one scan path, -3.6 ps at FF), and their margin. Off by default:
 # their incremental detailed route on SO8's route (run SO9) went over the
 # whole block again and stopped on pins without access that it had not
 # touched, and did not finish within an hour.
 export ECO_HOLD_BUFFERS      ?= 0
-export ECO_HOLD_MARGIN_PS    := 3
+# The hold margin of the ECO's hold swaps, and the floor that its setup and
+# slew swaps keep hold at. A block's own hold can read 4 to 6 ps better than
+# the same paths in a flat timing of the chip (sign-off tool's help, topic
+# "closing", section "asap7, at 20,000 cells and more"), so the ECO aims at
+# 6 ps.
+export ECO_HOLD_MARGIN_PS    := 6
 # Hold repair in the ECO by threshold swaps on the data path and the capture
 # and launch clock branches, which move no pin and need no routing
 export ECO_HOLD_SWAPS        ?= 1
+# Setup repair in the ECO by threshold swaps, L to SL, of the cells on each
+# path under the setup margin at SS, after the tool's own threshold swap
+export ECO_SETUP_SWAPS       ?= 1
 # Slew repair in the ECO by swapping the driver of each pin over the slew
 # limit less this margin to its SL flavour (swaps mode): the final extraction
 # and sign-off read a little above the ECO's own
@@ -250,7 +261,7 @@ $(BUILD)/eco/inputs.sha: $(ROUTE_ODB) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(ROUTE_ODB) $(FUNC_SDC) $(BACKEND_TCL) flow/scripts/extract.tcl flow/scripts/eco.tcl \
 	  -- $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) \
-	  $(ECO_HOLD_BUFFERS) $(ECO_HOLD_SWAPS) $(ECO_SLEW_MARGIN_PCT)
+	  $(ECO_HOLD_BUFFERS) $(ECO_HOLD_SWAPS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_SWAPS)
 
 $(ECO_ODB): $(BUILD)/eco/inputs.sha
 	EXTRACT_ODB=$(ROUTE_ODB) EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) -log $(@D)/extract.log flow/scripts/extract.tcl

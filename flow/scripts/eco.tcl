@@ -143,11 +143,17 @@ proc worst_hold_with_test_inputs_free {} {
 # is undone. Hold is timed with the test inputs free, as sign-off's two modes
 # time it between them, and setup with them held at 0, as the flow times it.
 
-# The clock cells from a register's clock pin up to the clock port, nearest
-# first, as database instances
-proc clock_cells_of {inst} {
+# The clock cells from a register's or a memory's clock pin up to the clock
+# port, nearest first, as database instances. A memory's clock pins have other
+# names (clk, or wclk and rclk), and were once missed (run SO19: the worst hold
+# path at FF ends at a track buffer's write data, whose memory tap buffers
+# were never tried)
+proc clock_cells_of {inst {pin_name CLK}} {
   set cells {}
-  set iterm [$inst findITerm CLK]
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no clock pin $pin_name"
+  }
   while {$iterm ne "NULL"} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -195,7 +201,7 @@ proc endpoint_hold {pin_name} {
 }
 
 # Swap candidates of one hold path: {instance name, flavour to swap to}
-proc hold_swap_candidates {start end data_pins} {
+proc hold_swap_candidates {start end end_clock data_pins} {
   set candidates {}
   foreach pin_name $data_pins {
     set pin [get_pins $pin_name]
@@ -210,8 +216,18 @@ proc hold_swap_candidates {start end data_pins} {
   }
   set capture [sta::sta_to_db_inst [get_cells -of_objects [get_pins $end]]]
   set launch  [sta::sta_to_db_inst [get_cells -of_objects [get_pins $start]]]
-  set capture_clock [clock_cells_of $capture]
-  set launch_clock  [clock_cells_of $launch]
+  set capture_clock [clock_cells_of $capture $end_clock]
+  # The path starts at the launching cell's output: a memory's clock pin is
+  # the one whose arc leads to it
+  set launch_pin CLK
+  if {[[$launch getMaster] isBlock]} {
+    set edges [get_timing_edges -to [get_pins $start]]
+    if {[llength $edges] != 1} {
+      error "eco: [llength $edges] timing arcs lead to $start, not one"
+    }
+    set launch_pin [get_property [get_property [lindex $edges 0] from_pin] lib_pin_name]
+  }
+  set launch_clock  [clock_cells_of $launch $launch_pin]
   foreach cell $capture_clock {
     if {$cell ni $launch_clock && [regexp {_L$} [[$cell getMaster] getName]]} {
       lappend candidates [list [$cell getName] SL]
@@ -251,9 +267,17 @@ proc repair_hold_by_swaps {margin_ps setup_margin_ps} {
         foreach point [get_property $path points] {
           lappend pins [get_full_name [get_property $point pin]]
         }
+        # The capture clock pin: a register's CLK, or the memory pin that
+        # times the endpoint
+        set endpoint  [get_property $path endpoint]
+        set end_clock CLK
+        if {![catch {get_cells -of_objects $endpoint} end_cell] && [llength $end_cell] == 1
+            && [[[sta::sta_to_db_inst $end_cell] getMaster] isBlock]} {
+          set end_clock [get_property [get_property $path endpoint_clock_pin] lib_pin_name]
+        }
         lappend found [list [get_full_name [get_property $path startpoint]] \
-                            [get_full_name [get_property $path endpoint]] \
-                            [get_property $path slack] $scene $pins]
+                            [get_full_name $endpoint] \
+                            [get_property $path slack] $scene $pins $end_clock]
       }
     }
     if {[llength $found] == 0} {
@@ -261,7 +285,7 @@ proc repair_hold_by_swaps {margin_ps setup_margin_ps} {
     }
     set accepted 0
     foreach entry $found {
-      lassign $entry start end slack scene pins
+      lassign $entry start end slack scene pins end_clock
       if {[endpoint_hold $end] >= $margin_ps} {
         continue
       }
@@ -269,7 +293,11 @@ proc repair_hold_by_swaps {margin_ps setup_margin_ps} {
         puts "eco: hold path from port $start to $end has no swap"
         continue
       }
-      foreach candidate [hold_swap_candidates $start $end $pins] {
+      if {[string first / $end] < 0} {
+        puts "eco: hold path from $start to port $end has no swap"
+        continue
+      }
+      foreach candidate [hold_swap_candidates $start $end $end_clock $pins] {
         lassign $candidate name flavour
         if {[dict exists $swapped $name]} {
           continue
@@ -436,6 +464,90 @@ proc repair_slew_by_swaps {margin_pct hold_margin_ps setup_margin_ps} {
   return [dict size $swapped]
 }
 
+# ============================================================================
+# Setup repair by threshold swaps on the worst paths
+# ============================================================================
+
+# The tool's threshold swap (repair_timing -sequence vt_swap) stops short of
+# its margin: on run SO19's extracted route it left +1.8 ps at SS against a
+# margin of 10 ps, with 21 L cells on the worst path, five of them hold
+# buffers (BUFx2, about 110 ps at SS) between a label read-address register
+# and the read decode's first gate, where they serve a lane's compare-address
+# register behind the same gate (probe HB2). So the cells of each path under
+# the margin at SS are swapped here one at a time, from L to SL, in path
+# order; registers and clock gates are never swapped. A swap stands only if
+# the endpoint's setup slack rises, the worst setup slack at SS gets no
+# worse, and the worst hold slack with the test inputs free stays at or above
+# the lower of its value before and the ECO's hold margin; otherwise it is
+# undone. Setup is timed with the test inputs held at 0, as the flow times it.
+proc endpoint_setup {pin_name} {
+  return [get_property [get_pins $pin_name] slack_max]
+}
+
+proc repair_setup_by_swaps {margin_ps hold_margin_ps} {
+  set hold_floor [expr {min([worst_hold_with_test_inputs_free], $hold_margin_ps)}]
+  set swapped [dict create]
+  set tried [dict create]
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    # The paths are read out first, since a later timing query frees them
+    set found {}
+    foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
+      set pins {}
+      foreach point [get_property $path points] {
+        lappend pins [get_full_name [get_property $point pin]]
+      }
+      lappend found [list [get_full_name [get_property $path endpoint]] $pins]
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    set accepted 0
+    foreach entry $found {
+      lassign $entry end pins
+      foreach pin_name $pins {
+        if {[endpoint_setup $end] >= $margin_ps} {
+          break
+        }
+        set pin [get_pins $pin_name]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst   [get_cells -of_objects $pin]
+        set name   [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[dict exists $tried $name] || ![regexp {_(L|R)$} $master]
+            || [regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+          continue
+        }
+        set twin [threshold_twin $master SL]
+        if {$twin eq ""} {
+          continue
+        }
+        dict set tried $name 1
+        set end_before [endpoint_setup $end]
+        set wns_before [sta::worst_slack -max -scene ss]
+        replace_cell $inst $twin
+        set end_after  [endpoint_setup $end]
+        set wns_after  [sta::worst_slack -max -scene ss]
+        set hold_after [worst_hold_with_test_inputs_free]
+        if {$end_after > $end_before + 0.05 && $wns_after >= $wns_before - 0.01 && $hold_after >= $hold_floor} {
+          dict set swapped $name [list $master [get_name $twin]]
+          incr accepted
+          puts [format "eco: %s %s -> %s for setup on %s: %.1f -> %.1f ps, worst setup at SS %.1f ps, worst hold %.1f ps" \
+                  $name $master [get_name $twin] $end $end_before $end_after $wns_after $hold_after]
+        } else {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    if {$accepted == 0} {
+      break
+    }
+  }
+  return [dict size $swapped]
+}
+
 set hold_buffers 0
 if {$::env(ECO_REPAIR) eq "swaps"} {
   set held [hold_wires]
@@ -443,6 +555,11 @@ if {$::env(ECO_REPAIR) eq "swaps"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 {*}[crit_vt_swap_option] \
     -sequence vt_swap -skip_last_gasp
   report_corner_slack "eco after threshold swaps"
+  if {$::env(ECO_SETUP_SWAPS)} {
+    set setup_swaps [repair_setup_by_swaps $::env(ECO_SETUP_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS)]
+    puts "eco: $setup_swaps threshold swaps for setup on the worst paths"
+    report_corner_slack "eco after threshold swaps for setup"
+  }
   if {$::env(ECO_HOLD_SWAPS)} {
     set hold_swaps [repair_hold_by_swaps $::env(ECO_HOLD_MARGIN_PS) $::env(ECO_SETUP_MARGIN_PS)]
     puts "eco: $hold_swaps threshold swaps for hold"
