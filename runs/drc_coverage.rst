@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==========================================
-Run Record: DRC Coverage, Runs DW1 to DW36
+Run Record: DRC Coverage, Runs DW1 to DW60
 ==========================================
 
 1 Runs
@@ -98,13 +98,53 @@ windows differ between the two layouts was not compared.
      - 147
      - 61.2%
 
-Release 1.3's layout has therefore been checked on 147 of the 240 windows; 93 were not drawn on it. Release
-1.2's layout was checked on 210 windows (section 2).
+After these draws, release 1.3's layout had been checked on 147 of the 240 windows (section 4 gives the
+later draws). Release 1.2's layout was checked on 210 windows (section 2).
 
-4 Not Checked
+4 Release 1.3, Runs DW37 to DW60
+================================
+
+Runs DW37 to DW60 drew release 1.3's GDS again, with the same command and checkout as section 3, for seeds 6 to
+13, 15 to 22 and 24 to 31, in three streams of ``-j 4`` on CPUs 0 to 3, 4 to 7 and 8 to 11, from 00:52 to
+02:13 UTC on 27 December (516 to 714 s a draw, beside trial ECO runs). Seeds 14 and 23 were not run, since the
+cores were wanted for a clean build. ``drc_windows_1_3.txt`` is now ``flow/scripts/drc_windows.py`` on the
+default draw and all 29 seeded folders.
+
+Every draw passed: no marker outside the rule classes that stock blocks also break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Draws (SO19's GDS)
+     - Windows drawn
+     - Union of windows
+     - Share of the die
+   * - default and seeds 1 to 5
+     - 288
+     - 147
+     - 61.2%
+   * - default and seeds 1 to 13
+     - 672
+     - 188
+     - 78.3%
+   * - default and seeds 1 to 13, 15 to 22
+     - 1,056
+     - 203
+     - 84.6%
+   * - default and seeds 1 to 13, 15 to 22, 24 to 31
+     - 1,440
+     - 209
+     - 87.1%
+
+Seeds 28 to 31 added no window. Of the 31 windows that no draw reached, 20 hold no standard cell; the other 11
+hold 404 of the 62,358 placed cells (0.65%), counted by the middle of each cell in SO19's final database, so
+the windows checked hold 99.4% of them. The largest are c28r2 (105 cells, east end) and c15r1 (95).
+
+5 Not Checked
 =============
 
 No window was checked over the memory macros' own area beyond what the draws reached, and the macros
 themselves are black boxes in the deck (their LEF pins only). The 30 windows listed as never drawn in
-``drc_windows.txt`` were not checked by the deck on release 1.2's layout, nor the 93 listed in
+``drc_windows.txt`` were not checked by the deck on release 1.2's layout, nor the 31 listed in
 ``drc_windows_1_3.txt`` on release 1.3's.

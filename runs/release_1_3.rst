@@ -235,12 +235,17 @@ check), and its signoff run ended **SIGNOFF PASS** with 28 checks passed and the
      - equal
 
 The ECO made the same 11 threshold swaps (setup +1.8 ps at SS) and no swap for hold or slew. Two clean builds
-of commit 3a04c28 therefore give byte-equal tree, routed and final databases, final netlist and GDS. The
-views were not built from SO20's database; since the netlist, GDS and SPEF equal SO19's, those three views
-would be the same files, and the Liberty and abstract views were not compared.
+of commit 3a04c28 therefore give byte-equal tree, routed and final databases, final netlist and GDS.
+
+Run V2 is ``make views check-views NUM_THREADS=3 CPU_SET=12-14`` in SO20's build folder (00:52 to 01:16 UTC
+on 27 December, beside the DRC draws of ``drc_coverage.rst``, section 4). Every view that it wrote (GDS,
+abstract, the four Liberty views, scan netlist, both SPEF files and both mode constraints) is byte for byte
+the file of SO19 listed in section 3, although SO19's were written on 8 threads, and the check passed with no
+miss (100 items)::
+
+    check_views: PASS, 0 misses
 
 5 Not Checked
 =============
 
-SO20's views were not built. The 93 windows of SO19's GDS that no
-DRC draw reached were not checked (``drc_coverage.rst``, section 3).
+The windows of SO19's GDS that no DRC draw reached were not checked (``drc_coverage.rst``, sections 3 and 4).

@@ -709,6 +709,26 @@ core. A dash means that the stage does not give the figure.
      - \-
      - 0 in every draw
      - \-
+   * - V2
+     - 3a04c28
+     - 192
+     - ``make views check-views`` on SO20's build (3 threads): every view byte for byte SO19's; check passes, 0 misses
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - DW37 to DW60
+     - 3a04c28
+     - 192
+     - drc on SO19's GDS with seeds 6 to 13, 15 to 22 and 24 to 31; with DW32 to DW36 and the default draw 209 of 240 windows (87.1%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in every draw
+     - \-
 
 2 Records
 =========
@@ -738,8 +758,8 @@ The records below give the causes, fixes and figures of the runs that decided so
   the mirroring in a session of its own, undated GDS and SPEF files, and the numbering of cell masters that
   the setup repair's last threshold swap made follow memory addresses, and the slew and hold repairs that close
   the layout without that swap.
-- ``drc_coverage.rst``: DW1 to DW31, DRC on further draws of windows of the release layout.
+- ``drc_coverage.rst``: DW1 to DW60, DRC on further draws of windows of the release layouts.
 - ``release_1_2.rst``: CT5, SO13, SO14, SO15 and HB1, the clean builds of release 1.2, its views and files, and the hold
   buffers on the worst setup path.
-- ``release_1_3.rst``: SO19 and SO20, the clean builds of release 1.3, its views and files.
+- ``release_1_3.rst``: SO19, SO20 and V2, the clean builds of release 1.3, its views and files.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.
