@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==========================================
-Run Record: DRC Coverage, Runs DW1 to DW60
+Run Record: DRC Coverage, Runs DW1 to DW87
 ==========================================
 
 1 Runs
@@ -141,10 +141,29 @@ Seeds 28 to 31 added no window. Of the 31 windows that no draw reached, 20 hold 
 hold 404 of the 62,358 placed cells (0.65%), counted by the middle of each cell in SO19's final database, so
 the windows checked hold 99.4% of them. The largest are c28r2 (105 cells, east end) and c15r1 (95).
 
-5 Not Checked
+5 Release 1.4, Runs DW61 to DW87
+================================
+
+Release 1.4's GDS (run SO21) differs from release 1.3's in the threshold implants of the 32 cells that its ECO
+swapped, so it was drawn again. Runs DW61 to DW87 are ``signoff run signoff/vertex_grouper.toml --only drc
+--seed N -j 4 --out FOLDER`` (``-j 3`` on CPUs 12 to 14) for seeds 1 to 18 and the odd seeds 19 to 35, in a
+checkout of commit 86db067 whose build folder held the final database and GDS of trial SU2, from 02:06 to 05:33
+UTC on 27 December, beside run SO21. SO21 later wrote that GDS byte for byte (SHA-256 ``2cb57e525c86...``,
+``release_1_4.rst``), so the draws are of the release GDS. The default draw is the one of SO21's own signoff
+run. ``drc_windows_1_4.txt`` is ``flow/scripts/drc_windows.py`` on these 28 folders.
+
+Further seeded runs started between 04:48 and 04:51 stopped without a result when the machine's disk filled,
+and a second run of seed 37 was ended at 05:33 to free the cores. None of them is counted.
+
+Every counted draw passed: no marker outside the rule classes that stock blocks also break (33,583 to 39,912 of
+those a draw, not judged). The union is 207 of the 240 windows (86.2%). Of the 33 windows that no draw
+reached, 21 hold no standard cell, and the other 12 hold 498 of the 62,358 placed cells (0.8%), counted by
+the middle of each cell in SO21's final database.
+
+6 Not Checked
 =============
 
 No window was checked over the memory macros' own area beyond what the draws reached, and the macros
 themselves are black boxes in the deck (their LEF pins only). The 30 windows listed as never drawn in
 ``drc_windows.txt`` were not checked by the deck on release 1.2's layout, nor the 31 listed in
-``drc_windows_1_3.txt`` on release 1.3's.
+``drc_windows_1_3.txt`` on release 1.3's, nor the 33 listed in ``drc_windows_1_4.txt`` on release 1.4's.

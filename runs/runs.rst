@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16, SO19 and SO20 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16, SO19, SO20, SU1, SU2 and SO21 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -729,6 +729,56 @@ core. A dash means that the stage does not give the figure.
      - \-
      - 0 in every draw
      - \-
+   * - HB2
+     - 3a04c28
+     - 192
+     - probe on SO19's final database and SPEF: the hold buffer chains on the two worst setup paths at SS (5 buffers, 119.6 ps, on ``read_address[48]``; 7, 146.0 ps, on ``read_address[18]``) and the endpoints they serve
+     - +1.8
+     - 0
+     - +4.2 / +3.7
+     - \-
+     - \-
+     - \-
+   * - SU1
+     - 3193cfa (trial)
+     - 192
+     - ECO, final stage and whole signoff run on a copy of SO19's build: the ECO's own setup swaps (2 cells) at a 10 ps margin, hold margin 6 ps; SIGNOFF PASS
+     - +10.5
+     - 0
+     - +6.9 / +3.7 (TT +8.1)
+     - 0
+     - 0
+     - 11,903 (62.7%)
+   * - SU2
+     - su2 trial commits (86db067 but for comments)
+     - 192
+     - as SU1 with a 20 ps setup margin and a memory's clock pins in the hold swaps: 24 tool swaps, 3 own setup swaps, 5 hold swaps; SIGNOFF PASS
+     - +21.1
+     - 0
+     - +6.9 / +6.1 (TT +8.1)
+     - 0
+     - 0
+     - 11,903 (62.7%)
+   * - SO21
+     - 86db067
+     - 192
+     - clean build, release 1.4, ended once in its ECO (disk full) and started again; databases to the route byte for byte SO19's, ECO and final files byte for byte SU2's; whole signoff run, recorded; SIGNOFF PASS, every own check passed; views and their check pass; release run SIGNOFF PASS, 29 checks
+     - +21.1
+     - 0
+     - +6.9 / +6.1 (TT +8.1)
+     - 0
+     - 0
+     - 11,903 (62.7%)
+   * - DW61 to DW87
+     - 86db067
+     - 192
+     - drc on SU2's GDS (SO21's, byte for byte) with seeds 1 to 18 and the odd seeds 19 to 35; with the default draw 207 of 240 windows (86.2%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in every draw
+     - \-
 
 2 Records
 =========
@@ -758,8 +808,10 @@ The records below give the causes, fixes and figures of the runs that decided so
   the mirroring in a session of its own, undated GDS and SPEF files, and the numbering of cell masters that
   the setup repair's last threshold swap made follow memory addresses, and the slew and hold repairs that close
   the layout without that swap.
-- ``drc_coverage.rst``: DW1 to DW60, DRC on further draws of windows of the release layouts.
+- ``drc_coverage.rst``: DW1 to DW87, DRC on further draws of windows of the release layouts.
 - ``release_1_2.rst``: CT5, SO13, SO14, SO15 and HB1, the clean builds of release 1.2, its views and files, and the hold
   buffers on the worst setup path.
 - ``release_1_3.rst``: SO19, SO20 and V2, the clean builds of release 1.3, its views and files.
+- ``release_1_4.rst``: HB2, SU1, SU2 and SO21, the hold buffers on the worst setup paths, the ECO's setup and
+  hold swaps, the clean build of release 1.4, its views and files.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.

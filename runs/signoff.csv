@@ -9,11 +9,11 @@ vertex_grouper,core_area_um2,19110.3
 vertex_grouper,die_area_um2,21573.7
 vertex_grouper,excepted_endpoints,510
 vertex_grouper,exceptions,24
-vertex_grouper,hold_slack_ns,0.003744
+vertex_grouper,hold_slack_ns,0.006079
 vertex_grouper,max_delays_ns,1.111
 vertex_grouper,period_ns,1.111
-vertex_grouper,power_mw,63.244
-vertex_grouper,setup_slack_ns,0.001815
+vertex_grouper,power_mw,63.2473
+vertex_grouper,setup_slack_ns,0.021108
 vertex_grouper,synth_cells,54922
 vertex_grouper,timed_endpoints,28392
 vertex_grouper,wire_length_um,472363
