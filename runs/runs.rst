@@ -740,7 +740,7 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
    * - SU1
-     - 3193cfa (trial)
+     - 50cbfad with the trial ECO
      - 192
      - ECO, final stage and whole signoff run on a copy of SO19's build: the ECO's own setup swaps (2 cells) at a 10 ps margin, hold margin 6 ps; SIGNOFF PASS
      - +10.5
@@ -750,7 +750,7 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 11,903 (62.7%)
    * - SU2
-     - su2 trial commits (86db067 but for comments)
+     - 86db067 but for comments
      - 192
      - as SU1 with a 20 ps setup margin and a memory's clock pins in the hold swaps: 24 tool swaps, 3 own setup swaps, 5 hold swaps; SIGNOFF PASS
      - +21.1
