@@ -70,3 +70,16 @@ synthesised netlist from random starts (three runs).
 The watch sees only windows in which the whole block is idle. A unit that is idle while others are busy is not
 checked, because the bench cannot tell it from the ports. Survivors 29 (``propagation_lane.sv`` line 196, above)
 and 92 (control: ``result_formatter.sv`` line 114, ``state == IDLE`` stuck at 1 in ``header_push``) remain.
+
+5 Surviving Control Mutant 98, Release 1.5
+==========================================
+
+The sign-off run of release 1.5 (FE11, ``runs/release_1_5.rst``) drew a new control mutant that survived:
+``event_sequencer.sv`` line 224, bit 9 of ``start_number``'s next value stuck at 0. The draw changed because the
+RTL changed. Only bit 0 of ``start_number`` is read (``load_side``); bits 1 to 15 feed only their own increment.
+``flow/tests/mutant_cone.sh`` elaborates the event sequencer with no optimisation and lists the outputs in the
+forward cone of one register bit. For bit 9 the cone holds 7 registers (bits 9 to 15) and reaches no output; for
+bit 0, the control, it holds all 16 and reaches ``load_side`` and ``load_side_free``, and the script fails when
+bit 0 is claimed to reach nothing. The mutant therefore changes nothing at any port of the block, and no bench
+can catch it. It stays listed as a survivor; neither the RTL nor the draw is changed for it.
+Both cones run in ``make ci-scripts``.
