@@ -23,6 +23,8 @@ PIN      := $(if $(CPU_SET),taskset -c $(CPU_SET))
 OPENROAD := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 PYROAD   := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -python
 STAMP    := flow/scripts/stamp.sh
+# A Python with the klayout module, for the GDS clips
+PYTHON_EXE ?= python3
 
 # Wall time and peak memory of each stage's main step
 TIMED = /usr/bin/time -a -o $(BUILD)/stage_times.txt -f "$(@F) on $(NUM_THREADS) threads: %e s, peak %M KB"
@@ -407,6 +409,14 @@ eco-windows: $(FINAL_ODB)
 	$(PYROAD) flow/scripts/eco_windows.py $(FINAL_ODB) '*eco_padding_*' $(FUNCTION_ECO_DIR)/route/touched_nets.txt \
 	  | grep -v '^swig/python detected a memory leak' > $(FUNCTION_ECO_DIR)/eco_windows.txt
 	cat $(FUNCTION_ECO_DIR)/eco_windows.txt
+
+# The flow's DRC deck on clips of the base's and the ECO'd GDS around each of
+# those windows, failing on a marker that the ECO'd clip has and the base's
+# has not: the project's own check, beside sign-off's seeded draws
+.PHONY: eco-drc-clips
+eco-drc-clips: $(FINAL_ODB)
+	$(PIN) $(PYTHON_EXE) flow/scripts/drc_clip.py $(dir $(BASE_FINAL_ODB))final.gds $(FINAL_DIR)/final.gds \
+	  $(FUNCTION_ECO_DIR)/eco_windows.txt $(FUNCTION_ECO_DIR)/drc_clips
 
 # Picture of the functional ECO's cells and rerouted nets (runs/eco_area.png
 # is a copy of it)
