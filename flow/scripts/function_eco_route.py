@@ -10,24 +10,30 @@ therefore made special for the route, with their wires copied into special
 shapes that the router keeps as they are, and made plain nets again after;
 their own wires are detached meanwhile and attached again after.
 
-The router keeps spacing to special shapes but not every rule (run FE4: 21
-corner-spacing markers at sign-off between new wires and held ones). After
-each pass the router's own checker therefore runs over the touched nets'
-area with every net plain, and each marker that the base did not have sends
-its nets of the ECO into the next pass, routed again, and leaves its other
-nets plain from then on, so that the router sees them whole. Each route and each check runs in a
+The router's checks leave special shapes out of some rules: held so, the
+nets beside the new wires gave 21 corner-spacing markers once every net was
+plain again (run FE11, pass 1), and the router's checker, run with the nets
+held, saw none of them. After each pass the router's own checker therefore
+runs over the touched nets' area with every net plain. Each marker that the
+base did not have sends its nets of the ECO into the next pass, routed
+again, and its other nets are held from then on as plain nets, each with a
+copy of its wire whose first path is FIXED: the router neither rips such a
+net up nor leaves it out of its checks. The original wire is attached again
+after the route, and a copy that the router changed stops the step. No net
+that the patch did not touch is routed. Each route and each check runs in a
 session of its own, since a second route in one session left the touched
 nets unrouted.
 
 Usage: function_eco_route.py PATCH.odb TOUCHED_NETS STAGE_DIR
 runs the steps below, each in an OpenROAD session of its own, until a check
-finds no new marker, for at most three passes, and copies the last pass to
+finds no new marker, for at most PASSES passes, and copies the last pass to
 STAGE_DIR/route.odb:
        function_eco_route.py check (base | N) IN.odb TOUCHED_NETS STAGE_DIR
        function_eco_route.py route N IN.odb TOUCHED_NETS STAGE_DIR
 check base reads the patched database and writes markers_base.txt; route N
 reads pass N-1's database (the patched one for pass 1) and the markers of
-check N-1, and writes pass_N.odb; check N writes markers_N.txt, the markers
+check N-1, and writes pass_N.odb, routed_N.txt (its nets) and beside_N.txt
+(the nets held fixed); check N writes markers_N.txt, the markers
 that the base did not have (empty when clean).
 """
 
@@ -163,15 +169,10 @@ if number == 1:
     reroute = set(touched)
     beside = set()
 else:
-    # A marker's nets of the ECO are routed again, and its other nets are left
-    # to the router from then on, so that it sees them whole. A marker with no
-    # net of the ECO has a net that an earlier pass left to the router, which
-    # may have moved it, and that net is routed again.
-    earlier = set(open(os.path.join(stage, f"beside_{number - 1}.txt")).read().split()) if number > 2 else set()
-    routed = set(open(os.path.join(stage, f"routed_{number - 1}.txt")).read().split()) if number > 2 else set()
-    ours_before = touched | routed
+    # A marker's nets of the ECO are routed again, and its other nets are held
+    # fixed from then on, so that the router sees them whole
+    beside = set(open(os.path.join(stage, f"beside_{number - 1}.txt")).read().split()) if number > 2 else set()
     reroute = set()
-    beside = set(earlier)
     for kind, nets, box in read_markers(f"markers_{number - 1}.txt"):
         names = []
         for name in nets:
@@ -179,23 +180,19 @@ else:
             if net is None:
                 sys.exit(f"function_eco_route: marker net {name} not found")
             names.append(net.getName())
-        ours = [name for name in names if name in ours_before]
-        if not ours:
-            ours = [name for name in names if name in earlier]
+        ours = [name for name in names if name in touched]
         if not ours:
             sys.exit(f"function_eco_route: a marker of pass {number - 1} names no net of the ECO: {kind} {nets}")
         reroute.update(ours)
-        beside.update(name for name in names if name not in ours)
-    beside -= reroute
-
+        beside.update(name for name in names if name not in touched)
     for name in reroute:
         wire = block.findNet(name).getWire()
         if wire is not None:
             odb.dbWire_destroy(wire)
-    with open(os.path.join(stage, f"beside_{number}.txt"), "w") as handle:
-        handle.write("".join(name + "\n" for name in sorted(beside)))
-    with open(os.path.join(stage, f"routed_{number}.txt"), "w") as handle:
-        handle.write("".join(name + "\n" for name in sorted(routed | reroute)))
+with open(os.path.join(stage, f"routed_{number}.txt"), "w") as handle:
+    handle.write("".join(name + "\n" for name in sorted(reroute)))
+with open(os.path.join(stage, f"beside_{number}.txt"), "w") as handle:
+    handle.write("".join(name + "\n" for name in sorted(beside)))
 
 # ============================================================================
 # Held wires
@@ -238,12 +235,74 @@ def release(entry):
         guide.setIsConnectedToTerm(connected)
 
 
+def wire_shapes(wire):
+    found = []
+    for shape in shapes(wire):
+        box = shape.shape
+        if box.isVia():
+            via = box.getTechVia() or box.getVia()
+            found.append((via.getName(), shape.point.getX(), shape.point.getY()))
+        else:
+            found.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(found)
+
+
+def fix(net):
+    """Gives the net a copy of its wire whose first path is a FIXED point.
+
+    The router takes a net as fixed from its wire's first path, so the copy
+    is that one point on the wire's first point, followed by the whole wire;
+    its shapes are the wire's. The original wire is detached meanwhile."""
+    original = net.getWire()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(original)
+    if decoder.next() != odb.dbWireDecoder.PATH:
+        return None
+    layer = decoder.getLayer()
+    if decoder.next() != odb.dbWireDecoder.POINT:
+        return None
+    point = decoder.getPoint()
+    before = wire_shapes(original)
+    odb.dbWire.detach(original)
+    copy = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(copy)
+    encoder.newPath(layer, "FIXED")
+    encoder.addPoint(point[0], point[1])
+    encoder.end()
+    copy.append(original)
+    if wire_shapes(copy) != before:
+        sys.exit(f"function_eco_route: the fixed copy of {net.getName()} differs from its wire")
+    return (net, original, before)
+
+
+def unfix(entry):
+    """Attaches the original wire again; True if the router changed the copy."""
+    net, original, before = entry
+    copy = net.getWire()
+    changed = copy is None or wire_shapes(copy) != before
+    if copy is not None:
+        odb.dbWire_destroy(copy)
+    odb.dbWire.attach(original, net)
+    return changed
+
+
 held = []
+fixed = []
 for net in block.getNets():
-    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getName() in reroute | beside:
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getName() in reroute:
         continue
-    if net.getWire() is not None:
+    wire = net.getWire()
+    if wire is None:
+        continue
+    entry = fix(net) if net.getName() in beside else None
+    if entry is not None:
+        fixed.append(entry)
+    else:
         held.append(hold(net))
+print(f"function_eco_route: pass {number} holds {len(fixed)} wires fixed and {len(held)} special "
+      f"({len(beside) - len(fixed)} of the nets to fix have a wire that does not start with a path's point, "
+      f"and are special), routes {len(reroute)} nets", flush=True)
 
 # ============================================================================
 # Pin access
@@ -282,6 +341,7 @@ violations = int(violations)
 
 for entry in held:
     release(entry)
+changed = [entry[0].getName() for entry in fixed if unfix(entry)]
 
 # ============================================================================
 # Checks
@@ -299,11 +359,14 @@ if not antennas.isdigit():
 antennas = int(antennas)
 design.evalTclString("global_connect")
 
-print(f"function_eco_route: pass {number}, {len(held)} wires held, {len(beside)} left to the router beside "
+print(f"function_eco_route: pass {number}, {len(fixed)} wires held fixed and {len(held)} special, "
       f"{len(reroute)} nets routed; {violations} router violations, "
       f"{antennas} antenna violations, {len(unrouted)} nets without a wire")
-if violations or antennas or unrouted:
-    sys.exit(f"function_eco_route: route not clean ({violations} violations, {antennas} antenna, "
-             f"unrouted {unrouted[:5]})")
+if changed:
+    sys.exit(f"function_eco_route: the router changed {len(changed)} fixed wires, {changed[:5]}")
+# The router also counts the base's own markers among fixed wires, which it
+# cannot mend, so its count is reported and the check after the pass judges
+if antennas or unrouted:
+    sys.exit(f"function_eco_route: route not clean ({antennas} antenna violations, unrouted {unrouted[:5]})")
 
 design.writeDb(os.path.join(stage, f"pass_{number}.odb"))
