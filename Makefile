@@ -440,8 +440,8 @@ include flow/views.mk
 datasheet:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "datasheet: give RUN=name and COMMIT=hash" >&2; exit 1; }
 	$(MAKE) --no-print-directory check-views 2>&1 | tee $(VIEWS_DIR)/check_views.log
-	python3 flow/scripts/datasheet.py --build $(BUILD) --run $(RUN) --commit $(COMMIT) --out doc/tables \
-	  --clock-report $(CLOCK_REPORT)
+	python3 flow/scripts/datasheet.py --build $(BUILD) --final $(FINAL_ODB) --run $(RUN) --commit $(COMMIT) \
+	  --out doc/tables --clock-report $(CLOCK_REPORT)
 
 # ============================================================================
 # Continuous integration

@@ -459,11 +459,15 @@ class SignoffReport:
             fail(self.path, f"item {item_name} of check {check_name} not read: {items[0].get('text')!r}")
         return match
 
-    def database_hash(self):
-        inputs = self.data.get("inputs")
-        keys = [key for key in inputs or {} if key.endswith("/final/final.odb")]
+    def database_hash(self, final_odb):
+        """The hash that the report holds for the final database described.
+
+        An ECO's report also names the base's final database ([frozen]
+        start), so the database is found by its path."""
+        inputs = self.data.get("inputs") or {}
+        keys = [key for key in inputs if os.path.normpath(key) == os.path.normpath(final_odb)]
         if len(keys) != 1:
-            fail(self.path, "no final database among the inputs")
+            fail(self.path, f"{final_odb} is not among the inputs")
         return inputs[keys[0]]
 
 
@@ -879,6 +883,8 @@ def main():
     parser.add_argument("--run", required=True, help="run name that the tables carry")
     parser.add_argument("--commit", required=True, help="commit of the run")
     parser.add_argument("--out", required=True, help="folder of the include files")
+    parser.add_argument("--final", help="final database that the views were written from "
+                        "(default BUILD/final/final.odb)")
     parser.add_argument("--clock-report", default=os.path.join(REPOSITORY, "runs", "clock_tree.txt"),
                         help="clock report of the build (the Makefile's CLOCK_REPORT)")
     parser.add_argument("--check-log", help="output of make check-views on the build's views "
@@ -893,7 +899,7 @@ def main():
     build = os.path.normpath(options.build)
     design = os.path.basename(build)
     views = os.path.join(build, "views")
-    final_odb = os.path.join(build, "final", "final.odb")
+    final_odb = options.final or os.path.join(build, "final", "final.odb")
     report_path = os.path.join(os.path.dirname(build), "signoff", design, "report.json")
     check_log = options.check_log or os.path.join(views, "check_views.log")
     run = options.run
@@ -902,7 +908,7 @@ def main():
     try:
         # Sign-off report of this very database
         report = SignoffReport(report_path)
-        if sha256(final_odb) != report.database_hash():
+        if sha256(final_odb) != report.database_hash(final_odb):
             fail(report_path, f"made on another final database than {final_odb}")
 
         lef_path = os.path.join(views, f"{design}.lef")
