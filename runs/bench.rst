@@ -82,4 +82,5 @@ forward cone of one register bit. For bit 9 the cone holds 7 registers (bits 9 t
 bit 0, the control, it holds all 16 and reaches ``load_side`` and ``load_side_free``, and the script fails when
 bit 0 is claimed to reach nothing. The mutant therefore changes nothing at any port of the block, and no bench
 can catch it. It stays listed as a survivor; neither the RTL nor the draw is changed for it.
-Both cones run in ``make ci-scripts``.
+Both cones run in ``make ci-scripts``. In the sign-off runs of FE13 and SO24 the mutants check marked
+mutant 98 equivalent, and only 29 and 92 survived.

@@ -163,19 +163,33 @@ the middle of each cell in SO21's final database.
 6 Release 1.5, Runs DW88 to DW93
 ================================
 
-Release 1.5's GDS (run FE11) differs from release 1.4's in the functional ECO's area. The draws were chosen
+FE11's GDS, the first build of release 1.5, differs from release 1.4's in the functional ECO's area. The draws were chosen
 to reach the 16 windows that hold its new cells or rerouted wires (``release_1_5.rst``, section 6), since a
-seed draws the same windows on every GDS of this die. Runs DW88 to DW91 are ``signoff run
+seed draws the same windows on every GDS of this die. Runs DW88 to DW93 are ``signoff run
 signoff/vertex_grouper.toml --only drc --seed N -j 3`` (``-j 4`` on CPUs 11 to 14) for seeds 7, 35, 1, 2, 14
 and 13, in FE11's checkout, from 13:36 to 14:15 UTC on 27 December, beside FE11's sign-off run, whose default
 draw is the seventh. Every draw passed. With the default draw they reached 15 of the ECO's 16 windows and 165
-of the die's 240 (68.8%, ``drc_windows_1_5.txt``). Window c23r1 has been reached by no draw on any release.
+of the die's 240 (68.8%; the same windows as in ``drc_windows_1_5.txt``, which now lists FE13's draws). Window
+c23r1 has been reached by no draw on any release.
 
-7 Not Checked
+7 Release 1.5 as Built, Runs DW94 to DW99 and DC1
+=================================================
+
+The route of the functional ECO changed after FE11 (``release_1_5.rst``, section 3), so the same six seeds
+ran again on FE13's GDS, which SO24 wrote again byte for byte: runs DW94 to DW99, ``signoff run
+signoff/vertex_grouper.toml --only drc --seed N -j 3`` (``-j 4`` on CPUs 11 to 14) for seeds 7, 35, 1, 2, 14
+and 13, in FE13's checkout, 18:20 to 18:48 UTC on 27 December. Every draw passed, and with the default draw
+of FE13 and SO24 they reached the same 165 windows as on FE11's GDS (``drc_windows_1_5.txt``), 15 of the
+ECO's 16. Window c23r1, over a memory macro with no cell, was checked by the project's own clip check alone
+(run DC1, ``make eco-drc-clips``): the flow's deck marks nothing there on either GDS. DC1 failed on one new
+M4.S.5 spot in c20r1, a rule that sign-off counts with the stock ones (``release_1_5.rst``, section 6).
+
+8 Not Checked
 =============
 
 No window was checked over the memory macros' own area beyond what the draws reached, and the macros
 themselves are black boxes in the deck (their LEF pins only). The 30 windows listed as never drawn in
 ``drc_windows.txt`` were not checked by the deck on release 1.2's layout, nor the 31 listed in
 ``drc_windows_1_3.txt`` on release 1.3's, nor the 33 listed in ``drc_windows_1_4.txt`` on release 1.4's,
-nor the 75 listed in ``drc_windows_1_5.txt`` on release 1.5's.
+nor the 75 listed in ``drc_windows_1_5.txt`` on release 1.5's (c23r1 of the ECO's windows among them, which
+DC1 ran the flow's deck on).

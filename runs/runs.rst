@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16, SO19, SO20, SU1, SU2, SO21 and FE4 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16, SO19, SO20, SU1, SU2, SO21, FE4, FE11, FE13 and SO24 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -769,6 +769,26 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - 11,903 (62.7%)
+   * - DW94 to DW99
+     - a4b7ecd
+     - 192
+     - drc on FE13's GDS (SO24's, byte for byte) with seeds 7, 35, 1, 2, 14 and 13; with the default draw the same 165 of 240 windows (68.8%) as on FE11's, 15 of the ECO's 16 (not c23r1)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in every draw
+     - \-
+   * - DC1
+     - 0e84cc9
+     - 192
+     - own check ``make eco-drc-clips``: the flow's deck on clips of release 1.4's and FE13's GDS round the ECO's 16 windows; c23r1 has no marker on either; fails on one new M4.S.5 spot in c20r1 (a rule that sign-off counts as stock)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 new routing-layer spot
+     - \-
    * - DW88 to DW93
      - c5fcb47
      - 192
@@ -879,6 +899,36 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
      - \-
+   * - SO24
+     - 33a5ba8, fast-forwarded to 7b95280 and a4b7ecd during its base route
+     - 192
+     - clean ``make signoff`` (3 h 41 min): release 1.4 built again byte for byte (third full build), then the functional ECO stage (GDS, netlist, DEF, SPEF byte for byte FE13's), own checks pass; signoff run recorded: SIGNOFF PASS, 29 passed, nets_rerouted 95
+     - +21.1
+     - 0
+     - +6.9 / +6.1 (TT +8.1)
+     - 0
+     - 0
+     - 11,903 (62.7%)
+   * - FE12
+     - 7b95280
+     - 192
+     - the functional ECO's route with each marker's other nets held as FIXED wire copies, passes 2 to 4 by hand on FE11's first pass: new markers 7, 3, 0; 95 nets changed against release 1.4 (52 base nets, 22 new, 21 removed), no other wire
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 new markers after pass 4
+     - \-
+   * - FE13
+     - 7b95280, fast-forwarded to a4b7ecd during its route
+     - 192
+     - ``make signoff`` in FE5's checkout and build: the functional ECO stage (route clean after four passes, 23, 7, 3, 0 new markers), ECO with no swap, final stage; own checks pass; signoff run recorded: SIGNOFF PASS, 29 passed, nets_rerouted 95; views and their check pass, LEF unchanged; ``--release``: SIGNOFF PASS, 30 passed
+     - +21.1
+     - 0
+     - +6.9 / +6.1 (TT +8.1)
+     - 0
+     - 0
+     - 11,903 (62.7%)
 
 2 Records
 =========
@@ -908,12 +958,12 @@ The records below give the causes, fixes and figures of the runs that decided so
   the mirroring in a session of its own, undated GDS and SPEF files, and the numbering of cell masters that
   the setup repair's last threshold swap made follow memory addresses, and the slew and hold repairs that close
   the layout without that swap.
-- ``drc_coverage.rst``: DW1 to DW93, DRC on further draws of windows of the release layouts.
+- ``drc_coverage.rst``: DW1 to DW99 and DC1, DRC on further draws of windows of the release layouts.
 - ``release_1_2.rst``: CT5, SO13, SO14, SO15 and HB1, the clean builds of release 1.2, its views and files, and the hold
   buffers on the worst setup path.
 - ``release_1_3.rst``: SO19, SO20 and V2, the clean builds of release 1.3, its views and files.
 - ``release_1_4.rst``: HB2, SU1, SU2 and SO21, the hold buffers on the worst setup paths, the ECO's setup and
   hold swaps, the clean build of release 1.4, its views and files.
-- ``release_1_5.rst``: B3, SO22, FE1 to FE11 and SO23, the padding code as a functional ECO on release 1.4's
-  final database, the stage's route, and release 1.4 built again.
+- ``release_1_5.rst``: B3, SO22, FE1 to FE13, SO23 and SO24, the padding code as a functional ECO on release
+  1.4's final database, the stage's route, release 1.4 built again, and the clean build of release 1.5.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.
