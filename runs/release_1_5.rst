@@ -528,4 +528,6 @@ SO24), since the route destroys a pass's wires in the order of a Python set. One
 fixing copy does not take; the route's log counts it as a wire that does not start with a path's point. The
 own clip check (section 6) drops the markers that the deck reports inside a cell's own frame, so a new cell
 master's own markers are not compared. The patch added the fill cells that it put back (494) beside its logic
-cells, which the frozen check does not count.
+cells, which the frozen check does not count. The route step's own check that a FIXED copy has its wire's shapes
+(before the route) has not been seen to fail; its check that the router left each copy unchanged was seen to
+fail on a copy changed by one M3 segment (FE12).
