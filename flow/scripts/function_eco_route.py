@@ -185,7 +185,8 @@ else:
             sys.exit(f"function_eco_route: a marker of pass {number - 1} names no net of the ECO: {kind} {nets}")
         reroute.update(ours)
         beside.update(name for name in names if name not in touched)
-    for name in reroute:
+    # In name order: the database keeps the order in which wires are destroyed
+    for name in sorted(reroute):
         wire = block.findNet(name).getWire()
         if wire is not None:
             odb.dbWire_destroy(wire)
