@@ -74,7 +74,7 @@ step:
      - the flow's own extraction, timing ECO (threshold swaps only where a margin needs them) and final stage,
        in folders of the stage
 
-3 Trials FE1 to FE13
+3 Trials FE1 to FE15
 ====================
 
 The trials ran on copies of SO21's final database (release 1.4) with the base and new syntheses of commit
@@ -133,6 +133,11 @@ f546e7e, and each decided a step of the stage:
   ran. The functional ECO stage ran again, since its route script had changed: patch database and first pass
   byte for byte FE11's, new markers 23, 7, 3 and 0 in passes 1 to 4, as in FE12, and the same layout as
   FE12's; then the flow's ECO (no swap), final stage, own checks and sign-off, which passed (section 5).
+- FE14 and FE15: ``make final`` with the route script of commit 727f3ff, which destroys a pass's wires in name
+  order, in FE13's build (CPUs 8 to 14) and in SO24's (CPUs 0 to 7) side by side, 18:51 to 19:36 UTC. Every
+  database of the stage came out equal between the two (pass 2 ``e05e4564102e``, route ``5243bb54a4c8``,
+  final ``a7439b8a8dd3``), and the final GDS, netlist, DEF and SPEF equal to FE13's and SO24's. In FE14's
+  checkout ``make views check-views`` passed with no miss, and every view is FE13's byte for byte.
 
 4 The Patch
 ===========
@@ -440,9 +445,10 @@ netlist, floorplan, global placement, placement, tree and route databases equal 
 build of release 1.4). Its functional ECO stage then wrote FE13's patch database and first pass byte for
 byte, the same markers in every pass, and the same final GDS, netlist, DEF and SPEF as FE13 byte for byte;
 only the databases of passes 2 to 4, and so the ECO and final databases, differ in their bytes, while every
-wire and cell is FE13's (compared net by net and cell by cell in OpenDB). The route step destroys the wires
-of a pass's nets in the order of a Python set of names, which changes with the interpreter's hash seed; the
-order of the wires in the database follows it.
+wire and cell is FE13's (compared net by net and cell by cell in OpenDB). The route step destroyed the wires
+of a pass's nets in the order of a Python set of names, which changes with the interpreter's hash seed, and
+the order of the wires in the database follows it; commit 727f3ff destroys them in name order, and FE14 and
+FE15 then wrote every database of the stage byte for byte alike (section 3).
 
 FE13's final files (``build/vertex_grouper/function_eco/final/``): final database ``dac9a89fa79e...`` (SO24:
 ``5fe02b448018...``), GDS ``3390ad06e542...``, netlist ``2ae91bacc61f...`` (FE11's), DEF ``e02abc241359...``,
@@ -521,9 +527,8 @@ final stage 192 s; own checks 6 min and sign-off 26 min.
 9 Not Checked
 =============
 
-The functional ECO stage's databases after the route's first pass do not repeat byte for byte (FE12, FE13
-and SO24 differ; their wires and cells are equal, and so are the final GDS, netlist, DEF and SPEF of FE13 and
-SO24), since the route destroys a pass's wires in the order of a Python set. One net that a marker named
+With the route script of 727f3ff, whose databases repeat (FE14, FE15), no clean ``make signoff`` has run from
+an empty build folder; FE15's own checks and sign-off ran on SO24's build after its ``make final``. One net that a marker named
 (``_0199_``) stayed special in passes 2 to 4, because its wire starts with an extended point, which the
 fixing copy does not take; the route's log counts it as a wire that does not start with a path's point. The
 own clip check (section 6) drops the markers that the deck reports inside a cell's own frame, so a new cell

@@ -909,6 +909,16 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - 11,903 (62.7%)
+   * - FE14, FE15
+     - 727f3ff
+     - 192
+     - ``make final`` in FE13's and in SO24's build with the wires of a pass destroyed in name order: every database of the functional ECO stage equal between the two; GDS, netlist, DEF, SPEF and every view FE13's byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
    * - FE12
      - 7b95280
      - 192
@@ -964,6 +974,6 @@ The records below give the causes, fixes and figures of the runs that decided so
 - ``release_1_3.rst``: SO19, SO20 and V2, the clean builds of release 1.3, its views and files.
 - ``release_1_4.rst``: HB2, SU1, SU2 and SO21, the hold buffers on the worst setup paths, the ECO's setup and
   hold swaps, the clean build of release 1.4, its views and files.
-- ``release_1_5.rst``: B3, SO22, FE1 to FE13, SO23 and SO24, the padding code as a functional ECO on release
+- ``release_1_5.rst``: B3, SO22, FE1 to FE15, SO23 and SO24, the padding code as a functional ECO on release
   1.4's final database, the stage's route, release 1.4 built again, and the clean build of release 1.5.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.

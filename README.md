@@ -59,8 +59,6 @@ ECO note for the chip team are in `doc/integration.rst`, sections 9 and 10.
 - The own DRC check on clips of the ECO's 16 windows (`make eco-drc-clips`, run DC1) fails on one new M4.S.5
   marker (parallel run under 44 nm on adjacent M4 tracks) in c20r1, a rule that release 1.4 breaks 62 times in
   the same windows and sign-off's draws do not judge.
-- The functional ECO stage repeats its GDS, netlist, DEF and SPEF byte for byte, but not its databases after
-  the route's first pass: wires are destroyed in the order of a Python set.
 - Hold buffers sit on shared read-decode trunks of the worst setup paths (probe HB2); setup keeps 21.1 ps at SS
   by threshold swaps, not by moving the delay onto the hold branches.
 - The route stage's fallback to a full global route (GRT-0183) has never run.
