@@ -342,6 +342,11 @@ SO24, the clean build (section 7), ran the same own checks on its final database
 --record`` on CPUs 0 to 7, 17:56 to 18:22 UTC) ended **SIGNOFF PASS** with the same 29 checks; every figure
 of its report equals FE13's but the RTL simulation's time, and ``make`` returned 0.
 
+FE15, in SO24's build with the route script of 727f3ff (section 3), then ran ``make signoff NUM_THREADS=8
+CPU_SET=0-7 SIGNOFF_ARGS=--record`` at that commit, 19:36 to 20:08 UTC: nothing was built again, the own
+checks passed as in SO24, and the sign-off run ended **SIGNOFF PASS** with the same 29 checks and the same
+figures (but the RTL simulation's time); ``make`` returned 0.
+
 The release bars ran on FE13's build after its views (section 7): ``signoff run signoff/vertex_grouper.toml
 --release -j 7`` on CPUs 8 to 14, 17:51 to 18:15 UTC, ended **SIGNOFF PASS** with 30 checks passed, the
 record among them (its 20 figures equal to ``runs/signoff.csv``).
@@ -528,7 +533,8 @@ final stage 192 s; own checks 6 min and sign-off 26 min.
 =============
 
 With the route script of 727f3ff, whose databases repeat (FE14, FE15), no clean ``make signoff`` has run from
-an empty build folder; FE15's own checks and sign-off ran on SO24's build after its ``make final``. One net that a marker named
+an empty build folder; FE15's own checks and sign-off (SIGNOFF PASS) ran on SO24's build after its ``make
+final``. One net that a marker named
 (``_0199_``) stayed special in passes 2 to 4, because its wire starts with an extended point, which the
 fixing copy does not take; the route's log counts it as a wire that does not start with a path's point. The
 own clip check (section 6) drops the markers that the deck reports inside a cell's own frame, so a new cell

@@ -912,7 +912,7 @@ core. A dash means that the stage does not give the figure.
    * - FE14, FE15
      - 727f3ff
      - 192
-     - ``make final`` in FE13's and in SO24's build with the wires of a pass destroyed in name order: every database of the functional ECO stage equal between the two; GDS, netlist, DEF, SPEF and every view FE13's byte for byte
+     - ``make final`` in FE13's and in SO24's build with the wires of a pass destroyed in name order: every database of the functional ECO stage equal between the two; GDS, netlist, DEF, SPEF and every view FE13's byte for byte; FE15's ``make signoff``: own checks pass, SIGNOFF PASS, 29 passed
      - \-
      - \-
      - \-
