@@ -192,7 +192,8 @@ dict for {inst tap} $taps {
 # behind delay buffers, so that the read stage lost about 60 ps of skew to the
 # lanes' capture (run F5). With PORT_GATE_ADVANCE_PS set, it is fed from an
 # earlier ungated tree net, by an advance that shares the gain between the
-# read and merge stages. It is off by default until a whole run has judged it.
+# read and merge stages. The Makefile sets the advance to 50 ps, and 0 turns
+# it off.
 if {$::env(PORT_GATE_ADVANCE_PS) > 0} {
   set port_gate [$block findInst group/u_label_file/u_port_gate/u_icg]
   set port_pin  [get_pins group/u_label_file/u_port_gate/u_icg/CLK]
