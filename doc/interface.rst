@@ -32,7 +32,7 @@ The ports are listed in the following table. Inputs go straight into flip-flops 
      - in
      - 1
      -
-     - core clock, 1.111 ns in mode ``func``, 10 ns in mode ``shift``
+     - core clock, 1.111 ns in mode ``func``, 10 ns in mode ``shift``. In mode ``func`` any period from 1.111 ns to 10 ns may be used.
    * - ``rst_n``
      - in
      - 1
@@ -82,7 +82,7 @@ The ports are listed in the following table. Inputs go straight into flip-flops 
      - in
      - 1
      -
-     - register clock, 10 ns
+     - register clock, 10 ns. It may be stopped once the register domain has left reset, while no access is in progress, and the core runs on without it.
    * - ``cfg_rst_n``
      - in
      - 1
@@ -399,7 +399,7 @@ The codes are given in the following table. Codes 7'h40 to 7'h7D are not sent.
    * - 7'h7F
      - the track belongs to no vertex (the specification, section 7)
 
-The padding code lets the trigger formatter find the end of an event in its last association word without the header. Releases up to 1.4 sent 7'h7F at positions at or beyond track_count as well (the specification, section 21).
+When track_count is not a multiple of 8, the padding code marks the end of the event in its last association word. Otherwise the end follows from the header's track_count. Releases up to 1.4 sent 7'h7F at positions at or beyond track_count as well (the specification, section 21).
 
 5 Register Port
 ===============
@@ -409,7 +409,7 @@ The padding code lets the trigger formatter find the end of an event in its last
 
 The register port uses a four-phase handshake on ``cfg_clk``. The user sets ``cfg_addr``, ``cfg_write`` and ``cfg_wdata``, raises ``cfg_req``, and holds all four until ``cfg_ack`` is 1. The block then raises ``cfg_ack`` with ``cfg_rdata`` valid and holds both while ``cfg_req`` is 1. The user drops ``cfg_req``, and the block drops ``cfg_ack`` no later than the second edge after the first one at which ``cfg_req`` is sampled at 0. The next request may start once ``cfg_ack`` is 0. A request raised while ``cfg_ack`` is still 1 breaks the protocol and has no defined outcome.
 
-The request crosses into the core, where the registers are held, and the response crosses back, each through a two-flop synchroniser. The time from ``cfg_req`` to ``cfg_ack`` is therefore a few ``cfg_clk`` cycles and is not fixed, and a user must wait for ``cfg_ack`` rather than count cycles. A core reset lengthens it (section 6). The following table shows one read, by ``cfg_clk`` edge.
+The request crosses into the core, where the registers are held, and the response crosses back, each through a two-flop synchroniser. The time from ``cfg_req`` to ``cfg_ack`` is therefore a few ``cfg_clk`` cycles and is not fixed, and a user must wait for ``cfg_ack`` rather than count cycles. Outside resets it is at most 6 ``cfg_clk`` periods plus 6 ``clk`` periods. A core reset lengthens it (section 6). The following table shows one read, by ``cfg_clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +557,7 @@ Each reset is asynchronous at its pin and active low. Inside the block each is s
    * - ``rst_n`` alone
      - ``track_ready`` and ``result_valid`` fall one cycle before the core enters reset. Events open or in flight are discarded, and no further word of them is sent.
      - The register domain sees the core reset before the core acts on it. From then on it acknowledges no new access until the core has left reset.
-     - Every register returns to its reset value, and event numbers start again at 0.
+     - Every register returns to its reset value, and event numbers start again at 0. A framing flag held for the next event is cleared.
    * - ``cfg_rst_n`` alone
      - No effect.
      - ``cfg_ack`` falls one cycle before the rest of the domain. The handshake returns to idle and a pending request is withdrawn.
@@ -593,6 +593,8 @@ The minimum length of each reset is given in the following table. Each reset mus
 ----------------------------------------
 
 The core reset acts 48 ``clk`` cycles after the synchronised ``rst_n`` falls, about 54 ns after the pin, and ends 48 cycles after the synchronised ``rst_n`` rises. With a short pulse the core therefore enters reset after the pin has already been released. ``track_ready`` falls one cycle before the rest of the core enters reset. A beat transferred on or before the edge where ``track_ready`` falls is taken by logic that is not yet in reset, and it is discarded with its event, even if it was offered after ``rst_n`` rose. No beat is transferred while ``track_ready`` is 0. A beat that continues an event cut by the reset arrives with no event open, and it is dropped as a framing error F2. The sorter should start a new event once ``track_ready`` has fallen and risen again after the reset.
+
+Counted from the first ``clk`` edge at which ``rst_n`` is sampled low, ``track_ready`` and ``result_valid`` are 0 after the 49th edge and the rest of the core is cleared at the 50th. Counted from the first edge at which it is sampled high, ``track_ready`` can be 1 again after the 50th edge. With ``test_mode`` at 1 both counts are two edges smaller.
 
 ``result_valid`` falls in the same way. A word transferred on or before that edge counts as sent. The first word after the reset is the header of event 0. An event cut off by the reset is recognised by the header that follows its last word.
 

@@ -153,7 +153,7 @@ The framing errors are listed in the following table. Each error sets the framin
      - The open event ends after its previous beat and is processed with the tracks that it has, with its framing flag set. The new beat starts a new event.
    * - F2
      - A beat arrives with ``track_start`` at 0 while no event is open.
-     - The beat is dropped. The framing flag is set in the next event that starts.
+     - The beat is dropped. The framing flag is set in the next event that starts. The beat counts as one error, whatever its slot 1 holds.
    * - F3
      - Slot 1 is empty on a beat without ``track_end``.
      - The slot is dropped and the event continues with its framing flag set. The next track takes the next position.
@@ -207,7 +207,7 @@ Edge e is stored in one 16-bit field of a 64-bit bank word. The mapping is given
    * - Field contents
      - bits [16s+15:16s] = {i[7:0], j[7:0]}, written through the bank's bit mask
 
-A bank takes one write per cycle. Because a beat's edges have consecutive numbers, a beat with n stored edges puts at most ceil(n/4) of them into one bank and takes max(1, ceil(n/4)) cycles. ``track_ready`` is held low for the extra cycles. Edges beyond the cap cost no cycles, and a dense event therefore does not lengthen S1 beyond its budget (DR-8).
+A bank takes one write per cycle. Because a beat's edges have consecutive numbers, a beat with n stored edges puts at most ceil(n/4) of them into one bank and takes max(1, ceil(n/4)) cycles. ``track_ready`` is held low for the extra cycles. These cycles can come some beats later, because found edges are queued ahead of the banks. A beat is still taken no more than 16 cycles after it is offered or after the beats before it have had their cycles, whichever is later. Edges beyond the cap cost no cycles, and a dense event therefore does not lengthen S1 beyond its budget (DR-8).
 
 6 Label Propagation
 ===================
@@ -375,7 +375,7 @@ The macros have typical timing views only. Timing derates them by 10%, and figur
 13 Clocks
 =========
 
-The core clock has one tree from the ``clk`` pin at the middle of the north edge. It serves the registers, the clock gates and the ten macros. ``cfg_clk`` enters on the west edge and has a small tree of its own in the register band.
+The core clock has one tree from the ``clk`` pin at the middle of the north edge. It serves the registers, the clock gates and the ten macros. The macros' clock pins are taken off the tree while it is built, and each is then fed from a tap of the ungated tree near its pins, through a buffer and delay buffers that bring it to the registers' mean arrival. The label file's port gate is fed from an earlier net of the tree, ``PORT_GATE_ADVANCE_PS`` (50 ps) ahead of its place in the tree, and the read stage of the label loop meets timing only with that advance. ``cfg_clk`` enters on the west edge and has a small tree of its own in the register band.
 
 Each unit has a clock gate on its enable, and each label entry is written through a separate clock gate. The gates are instances of the wrapper ``clock_gate`` around ``ICGx1_ASAP7_75t_L`` (ports ``clk``, ``enable``, ``test_enable`` and ``gated_clk``). Each gate's enable is ORed with its domain's internal reset, so that a synchronous reset reaches the flip-flops behind a closed gate (DR-5). Its test enable is ``scan_en``.
 
@@ -469,7 +469,7 @@ The held words have no reset, so a reset on one side cannot corrupt a word while
 14.1 Structure
 --------------
 
-Each domain has its own reset. The raw reset reaches only its two-flop synchroniser, so the domain's reset is asserted and released on clock edges (DR-6). The synchronised reset is distributed through registered stages to the units. Flip-flops with a reset use a synchronous one, because the ASAP7 scan flip-flops have no asynchronous reset. The synchroniser flip-flops and the held crossing words have no reset. When ``test_mode`` is 1 the synchronisers are bypassed and each reset pin drives its domain's reset directly.
+Each domain has its own reset. The raw reset reaches only its two-flop synchroniser, so the domain's reset is asserted and released on clock edges (DR-6). The synchronised reset is distributed through registered stages to the units. Flip-flops with a reset use a synchronous one, because the ASAP7 scan flip-flops have no asynchronous reset. The synchroniser flip-flops and the held crossing words have no reset. When ``test_mode`` is 1 the two reset synchronisers are bypassed, and the core reset still passes the ``CORE_RESET_DELAY`` line.
 
 The port handshake registers (``track_ready`` and ``result_valid`` in the core, ``cfg_ack`` in the register domain) are cleared one cycle before the rest of their domain. A port therefore accepts no transfer while the logic behind it is in reset.
 
