@@ -77,7 +77,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_both",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=status_handover"
     ]
   },
   "spec": "doc/specification.rst",

@@ -156,6 +156,8 @@ The testbench runs are selected by the plusarg ``+test=NAME``. They and the othe
      - Both resets together at their minimum length, from a random start state.
    * - reset_transfer
      - Each reset, alone and together, in each cycle of a register transfer (DR-4, DR-14, DR-15).
+   * - status_handover
+     - One event of 81 tracks sent alone, again and again, with one ``STATUS`` read in each pass. The read is served one cycle later in each pass, so that the reads cover every cycle of a window around the S1 to S2 hand-over and of one around the S2 to S3 hand-over. A ``STATUS`` of 0 fails unless ``EVENT_COUNT``, read after it, counts every event sent and the event's last result word was already transferred (interface specification, section 5.2).
    * - model unit tests
      - The reference model's tests under model/tests.
    * - floorplan check

@@ -11,7 +11,7 @@ module vertex_grouper_tb;
   // ==========================================================================
 
   localparam int      CASE_ENTRIES      = 8192;
-  localparam int      MAX_EVENTS        = 64;
+  localparam int      MAX_EVENTS        = 128;
   localparam int      MAX_CONFIGS       = 16;
   localparam int      MAX_STARTS        = 256;
   localparam int      MAX_LOOSE         = 16;
@@ -1277,6 +1277,210 @@ module vertex_grouper_tb;
   endtask
 
   // ==========================================================================
+  // Status across the hand-overs
+  // ==========================================================================
+
+  // The windows are placed from the first pass, which is not read. Measured on
+  // the RTL with this event, S1 hands the event to S2 from 25 to 28 cycles after
+  // the end beat, and S2 hands it to S3 from 3 cycles before the header to the
+  // header. Each window holds its hand-over with about 20 cycles on either side.
+  localparam int WINDOW_GROUP       = 0;
+  localparam int WINDOW_EMIT        = 1;
+  localparam int WINDOW_CYCLES      = 48;
+  localparam int GROUP_WINDOW_DELAY = 4;
+  localparam int EMIT_WINDOW_LEAD   = 24;
+
+  int    window_first [2];
+  bit    window_read  [2][WINDOW_CYCLES];
+  string window_name  [2] = '{"S1 to S2", "S2 to S3"};
+
+  // Rising clk edges up to a time: the first comes half a period after time zero
+  function automatic longint cycles_by(realtime time_ns);
+    longint period_ps;
+    longint time_ps;
+    period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    time_ps   = $rtoi(time_ns * 1000.0 + 0.5);
+    if (time_ps < period_ps / 2)
+      return 0;
+    return (time_ps - period_ps / 2) / period_ps + 1;
+  endfunction
+
+  // The port registers cfg_req and raises the request level on the next cfg_clk edge. The core
+  // passes the level through two flip-flops and takes the read value on the clk edge after them.
+  function automatic longint served_cycle(realtime request_time);
+    return cycles_by(request_time + 2 * CFG_PERIOD_NS) + 3;
+  endfunction
+
+  function automatic int event_start_entry(int event_number);
+    int starts;
+    starts = 0;
+    for (int index = 1; index < 1 + stimulus_count; index++)
+      if (entry_kind(index) == KIND_BEAT && case_memory[index][97]) begin
+        if (starts == event_number)
+          return index;
+        starts++;
+      end
+    return 1 + stimulus_count;
+  endfunction
+
+  function automatic int event_stop_entry(int first);
+    int index;
+    index = first;
+    while (index < 1 + stimulus_count && !(entry_kind(index) == KIND_BEAT && case_memory[index][96]))
+      index++;
+    return index + 1;
+  endfunction
+
+  // The start beat is taken on the given clk edge, or as soon as possible. The track port drives
+  // it on the first edge after beat_next is set, and it is taken on the second.
+  task automatic feed_event(int event_number, longint start_edge);
+    int first;
+    first = event_start_entry(event_number);
+    @(negedge clk);
+    while (clk_cycles < start_edge - 2)
+      @(negedge clk);
+    beat_next = first;
+    beat_stop = event_stop_entry(first);
+  endtask
+
+  // The result port can take a word before the track port has counted its clk edge, so the
+  // edges of the header and of the last word are read here, on the falling edge after them
+  task automatic watch_results(int event_number, output longint header_edge, output longint last_edge);
+    int waited;
+    waited = 0;
+    while (expect_event == event_number && word_position == 0 && waited < RESULT_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    header_edge = clk_cycles;
+    while (expect_event == event_number && waited < RESULT_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    last_edge = clk_cycles;
+    if (expect_event == event_number)
+      report_error($sformatf("case %s: results of event %0d word %0d not received within %0d cycles",
+                             case_name, event_number, word_position, RESULT_TIMEOUT));
+  endtask
+
+  // One pass: the event alone, and a STATUS read served the planned cycles after its start beat
+  task automatic handover_pass(int event_number, int window, int planned);
+    realtime     request_time;
+    longint      start_edge;
+    longint      served;
+    longint      header_edge;
+    longint      last_edge;
+    int          offset;
+    int          result;
+    logic [31:0] status;
+    logic [31:0] events;
+
+    // Request edge and start edge for the planned offset. A cfg_clk edge moves the served cycle
+    // by 9 clk cycles, so the read stays on its edge and the start beat is moved instead.
+    @(negedge cfg_clk);
+    request_time = $realtime + 1.5 * CFG_PERIOD_NS;
+    while (served_cycle(request_time) - planned < clk_cycles + 4)
+      request_time += CFG_PERIOD_NS;
+    start_edge = served_cycle(request_time) - planned;
+
+    // The master raises cfg_req on the edge after the falling edge that it waits for. A STATUS
+    // of 0 is followed at once by a read of EVENT_COUNT.
+    status = 32'hFFFF_FFFF;
+    events = 32'hFFFF_FFFF;
+    fork
+      feed_event(event_number, start_edge);
+      watch_results(event_number, header_edge, last_edge);
+      begin
+        #(request_time - CFG_PERIOD_NS - $realtime);
+        read_register(ADDRESS_STATUS, status, result);
+        served = served_cycle(master_request_time);
+        if (result == ACCESS_DONE && status == 32'h0)
+          read_register(ADDRESS_EVENTS, events, result);
+      end
+    join
+    if (result != ACCESS_DONE) begin
+      report_error($sformatf("event %0d: register read did not complete", event_number));
+      return;
+    end
+
+    // Served cycle from the request edge that was taken
+    offset = int'(served - start_cycle[event_number]);
+    if (offset != planned)
+      report_error($sformatf("event %0d: STATUS read served %0d cycles after the start beat, planned %0d",
+                             event_number, offset, planned));
+    if (offset >= window_first[window] && offset < window_first[window] + WINDOW_CYCLES)
+      window_read[window][offset - window_first[window]] = 1'b1;
+
+    // STATUS 0 only once the event has left the block
+    if (status[31:3] != 29'h0)
+      report_error($sformatf("event %0d: STATUS reads %08x, unused bits set", event_number, status));
+    if (status == 32'h0 && events != 32'(start_count))
+      report_error($sformatf("event %0d: STATUS read %0d cycles after the start beat is 0, but EVENT_COUNT read after it is %0d with %0d events sent",
+                             event_number, offset, events, start_count));
+    if (status == 32'h0 && last_edge >= served)
+      report_error($sformatf("event %0d: STATUS read %0d cycles after the start beat is 0, but its last result word was transferred %0d cycles after the start beat",
+                             event_number, offset, last_edge - start_cycle[event_number]));
+    repeat (QUIET_CYCLES) @(posedge clk);
+  endtask
+
+  task automatic run_status_handover();
+    longint end_edge;
+    longint header_edge;
+    longint last_edge;
+    int     end_offset;
+    int     header_offset;
+    int     window;
+    int     covered;
+    int     unused;
+
+    power_up(POWER_UP_NS);
+    load_case("status_handover");
+    if (event_count != 1 + 2 * WINDOW_CYCLES) begin
+      report_error($sformatf("case %s: %0d events, expected %0d", case_name, event_count, 1 + 2 * WINDOW_CYCLES));
+      return;
+    end
+
+    // First pass unread: it places the windows
+    foreach (window_read[window_index, position])
+      window_read[window_index][position] = 1'b0;
+    feed_event(0, 0);
+    while (beat_next < beat_stop)
+      @(negedge clk);
+    end_edge = clk_cycles;
+    watch_results(0, header_edge, last_edge);
+    repeat (QUIET_CYCLES) @(posedge clk);
+    end_offset    = int'(end_edge - start_cycle[0]);
+    header_offset = int'(header_edge - start_cycle[0]);
+    window_first[WINDOW_GROUP] = end_offset + GROUP_WINDOW_DELAY;
+    window_first[WINDOW_EMIT]  = header_offset - EMIT_WINDOW_LEAD;
+    $display("BENCH INFO: lone event: end beat, header and last word %0d, %0d and %0d cycles after the start beat",
+             end_offset, header_offset, last_edge - start_cycle[0]);
+
+    // One read per pass, each served a cycle later than the one before
+    for (int pass = 0; pass < 2 * WINDOW_CYCLES; pass++) begin
+      window = pass / WINDOW_CYCLES;
+      handover_pass(1 + pass, window, window_first[window] + pass % WINDOW_CYCLES);
+    end
+
+    // Every cycle of both windows read
+    for (window = 0; window < 2; window++) begin
+      covered = 0;
+      for (int position = 0; position < WINDOW_CYCLES; position++)
+        if (window_read[window][position])
+          covered++;
+        else
+          report_error($sformatf("%s hand-over: no STATUS read served %0d cycles after the start beat",
+                                 window_name[window], window_first[window] + position));
+      $display("BENCH INFO: %s hand-over: STATUS read in %0d of %0d cycles, %0d to %0d after the start beat",
+               window_name[window], covered, WINDOW_CYCLES, window_first[window],
+               window_first[window] + WINDOW_CYCLES - 1);
+    end
+
+    // Counts and STATUS with the block idle
+    checkpoint(event_stop_entry(event_start_entry(event_count - 1)), play_generation, unused);
+  endtask
+
+  // ==========================================================================
   // Reset runs
   // ==========================================================================
 
@@ -1706,17 +1910,18 @@ module vertex_grouper_tb;
       void'($urandom(seed));
 
     case (test_name)
-      "workload":       run_workload();
-      "random_events":  run_random_events();
-      "dr_cases":       run_dr_cases();
-      "limits":         run_limits();
-      "backpressure":   run_backpressure();
-      "framing":        run_framing();
-      "reset_core":     run_reset_core_or_both(RESET_CORE);
-      "reset_cfg":      run_reset_cfg();
-      "reset_both":     run_reset_core_or_both(RESET_BOTH);
-      "reset_transfer": run_reset_transfer();
-      default:          report_error($sformatf("unknown test %s", test_name));
+      "workload":        run_workload();
+      "random_events":   run_random_events();
+      "dr_cases":        run_dr_cases();
+      "limits":          run_limits();
+      "backpressure":    run_backpressure();
+      "framing":         run_framing();
+      "reset_core":      run_reset_core_or_both(RESET_CORE);
+      "reset_cfg":       run_reset_cfg();
+      "reset_both":      run_reset_core_or_both(RESET_BOTH);
+      "reset_transfer":  run_reset_transfer();
+      "status_handover": run_status_handover();
+      default:           report_error($sformatf("unknown test %s", test_name));
     endcase
 
     $display("BENCH INFO: test=%s, %0d events and %0d result words checked, %0d register accesses",
@@ -1732,14 +1937,15 @@ module vertex_grouper_tb;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     case (name)
-      "workload":       limit_ns = 40000.0;
-      "random_events":  limit_ns = 60000.0;
-      "dr_cases":       limit_ns = 75000.0;
-      "limits":         limit_ns = 80000.0;
-      "backpressure":   limit_ns = 30000.0;
-      "framing":        limit_ns = 36000.0;
-      "reset_transfer": limit_ns = 180000.0;
-      default:          limit_ns = 60000.0;
+      "workload":        limit_ns = 40000.0;
+      "random_events":   limit_ns = 60000.0;
+      "dr_cases":        limit_ns = 75000.0;
+      "limits":          limit_ns = 80000.0;
+      "backpressure":    limit_ns = 30000.0;
+      "framing":         limit_ns = 36000.0;
+      "reset_transfer":  limit_ns = 180000.0;
+      "status_handover": limit_ns = 190000.0;
+      default:           limit_ns = 60000.0;
     endcase
     #(limit_ns);
     report_error($sformatf("watchdog: test=%s stuck in case %s at event %0d word %0d, beat entry %0d of %0d",

@@ -916,6 +916,18 @@ def case_reset_sequence(rng):
     return case
 
 
+# One unread pass, then one for each cycle of the testbench's two windows of 48
+HANDOVER_PASSES = 97
+
+
+def case_status_handover(rng):
+    case  = Case("status_handover", "one event of 81 tracks, sent alone once for each STATUS read offset")
+    words = realistic_event(rng, 81, 5)
+    for _ in range(HANDOVER_PASSES):
+        case.add_event(words)
+    return case
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -935,6 +947,7 @@ def build_cases():
         lambda: case_framing(random.Random(9)),
         lambda: case_reset_sequence(random.Random(10)),
         lambda: case_padding(random.Random(11)),
+        lambda: case_status_handover(random.Random(12)),
     ]
     return [builder() for builder in builders]
 
