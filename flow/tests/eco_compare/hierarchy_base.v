@@ -1,0 +1,73 @@
+module \producer$top.source (clk, a, b, y);
+  input clk;
+  wire clk;
+  input a;
+  wire a;
+  input b;
+  wire b;
+  output y;
+  wire y;
+  wire _0_;
+  wire _1_;
+  XOR2x2_ASAP7_75t_L _2_ (
+    .A(a),
+    .B(b),
+    .Y(_0_)
+  );
+  DFFHQNx1_ASAP7_75t_L _7_ (
+    .CLK(clk),
+    .D(_0_),
+    .QN(_1_)
+  );
+  INVx1_ASAP7_75t_L _3_ (
+    .A(_1_),
+    .Y(y)
+  );
+endmodule
+
+module \consumer$top.sink (clk, x, z);
+  input clk;
+  wire clk;
+  input x;
+  wire x;
+  output z;
+  wire z;
+  wire _0_;
+  wire _1_;
+  BUFx2_ASAP7_75t_L _2_ (
+    .A(x),
+    .Y(_0_)
+  );
+  DFFHQNx1_ASAP7_75t_L \r$_DFF_P_  (
+    .CLK(clk),
+    .D(_0_),
+    .QN(_1_)
+  );
+  INVx1_ASAP7_75t_L _3_ (
+    .A(_1_),
+    .Y(z)
+  );
+endmodule
+
+module top(clk, a, b, z);
+  input clk;
+  wire clk;
+  input a;
+  wire a;
+  input b;
+  wire b;
+  output z;
+  wire z;
+  wire link;
+  \producer$top.source  source (
+    .a(a),
+    .b(b),
+    .clk(clk),
+    .y(link)
+  );
+  \consumer$top.sink  sink (
+    .clk(clk),
+    .x(link),
+    .z(z)
+  );
+endmodule
