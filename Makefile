@@ -118,7 +118,7 @@ export ECO_REPAIR ?= swaps
 # repair of release 1.2, whose databases do not repeat byte for byte.
 export SKIP_CRIT_VT_SWAP ?= 1
 
-.PHONY: all synth floorplan global_place place congestion cts route eco base resynth final signoff picture eco-picture \
+.PHONY: all synth floorplan global_place place congestion cts route eco base resynth padding final signoff picture eco-picture \
         ci ci-model ci-scripts ci-signoff ci-flow ci-early check-floorplan clean-flow FORCE
 all: place
 
@@ -136,7 +136,10 @@ ECO_ODB          := $(BUILD)/eco/eco.odb
 BASE_FINAL_ODB   := $(BUILD)/final/final.odb
 RESYNTH_V        := $(BUILD)/resynth/synth.v
 FUNCTION_ECO_DIR := $(BUILD)/function_eco
-FINAL_DIR        := $(FUNCTION_ECO_DIR)/final
+PADDING_ODB      := $(FUNCTION_ECO_DIR)/final/final.odb
+STATUS_SYNTH_V   := $(BUILD)/status_synth/synth.v
+STATUS_ECO_DIR   := $(BUILD)/status_eco
+FINAL_DIR        := $(STATUS_ECO_DIR)/final
 FINAL_ODB        := $(FINAL_DIR)/final.odb
 
 synth:        $(SYNTH_V)
@@ -148,6 +151,7 @@ route:        $(ROUTE_ODB)
 eco:          $(ECO_ODB)
 base:         $(BASE_FINAL_ODB)
 resynth:      $(RESYNTH_V)
+padding:      $(PADDING_ODB)
 final:        $(FINAL_ODB)
 
 # A stage is redone when the content of its inputs or its settings change.
@@ -172,19 +176,37 @@ define synthesis
 	$(TIMED) $(PIN) yosys -q -l $(1)/synth.log -c flow/scripts/synth.tcl
 endef
 
-# The base layout is release 1.4's, built from its RTL: rtl/ holds the
-# function after the functional ECO, and its patch is reversed on a copy of
-# each file that it changes
-ECO_PATCH      := eco/padding_code.patch
-ECO_RTL_FILES  := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH))
-BASE_RTL_DIR   := $(BUILD)/base_rtl
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_RTL_FILES)),$(BASE_RTL_DIR)/$(notdir $(file)),$(file)))
+# The base layout is release 1.4's, built from its RTL. Releases 1.5 and 1.6
+# are functional ECOs, each on the final database of the release before. rtl/
+# holds release 1.6's function, and an earlier release's RTL is a copy of each
+# changed file with the later patches reversed, newest first.
+PADDING_PATCH := eco/padding_code.patch
+STATUS_PATCH  := eco/status_busy.patch
 
-$(BASE_RTL_DIR)/%.sv: rtl/%.sv $(ECO_PATCH)
+patch_files    = $(shell sed -n 's|^+++ b/||p' $(1))
+patched_copies = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(call patch_files,$(2))),$(1)/$(notdir $(file)),$(file)))
+
+define reverse_patches
 	@mkdir -p $(@D)
 	cp $< $@.tmp
-	patch -R -s --no-backup-if-mismatch -r - $@.tmp < $(ECO_PATCH)
+	for patch in $(1); do \
+	  awk '/^--- a\//{keep = ($$2 == "a/$<")} keep' $$patch > $@.patch; \
+	  if [ -s $@.patch ]; then patch -R -s --no-backup-if-mismatch -r - $@.tmp < $@.patch; fi; \
+	done
+	rm $@.patch
 	mv $@.tmp $@
+endef
+
+BASE_RTL_DIR    := $(BUILD)/base_rtl
+BASE_RTL_FILES  := $(call patched_copies,$(BASE_RTL_DIR),$(STATUS_PATCH) $(PADDING_PATCH))
+PADDING_RTL_DIR := $(BUILD)/padding_rtl
+PADDING_RTL_FILES := $(call patched_copies,$(PADDING_RTL_DIR),$(STATUS_PATCH))
+
+$(BASE_RTL_DIR)/%.sv: rtl/%.sv $(STATUS_PATCH) $(PADDING_PATCH)
+	$(call reverse_patches,$(STATUS_PATCH) $(PADDING_PATCH))
+
+$(PADDING_RTL_DIR)/%.sv: rtl/%.sv $(STATUS_PATCH)
+	$(call reverse_patches,$(STATUS_PATCH))
 
 SYNTH_INPUTS := $(BASE_RTL_FILES) flow/scripts/synth.tcl
 SYNTH_VARS   := $(BASE_RTL_FILES) $(LABEL_DEPTH) $(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS)
@@ -305,53 +327,74 @@ $(BASE_FINAL_ODB): $(BUILD)/final/inputs.sha
 	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
 
 # ============================================================================
-# Functional ECO on the base layout
+# Functional ECOs on the base layout
 # ============================================================================
 
-# The changed RTL, synthesised by the same script, is sign-off's synthesis
-$(BUILD)/resynth/inputs.sha: FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(RTL_FILES) flow/scripts/synth.tcl -- $(RTL_FILES) $(LABEL_DEPTH) $(SYNTH_LIBS) $(MACRO_LIBS) \
-	  $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS)
+# Each release's RTL, synthesised by the same script; release 1.6's is
+# sign-off's synthesis
+define resynthesis
+$(1)/inputs.sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $(2) flow/scripts/synth.tcl -- $(2) $$(LABEL_DEPTH) $$(SYNTH_LIBS) $$(MACRO_LIBS) \
+	  $$(DONT_USE_CELLS) $$(CLOCK_PERIOD_PS)
 
-$(RESYNTH_V): $(BUILD)/resynth/inputs.sha
-	$(call synthesis,$(@D),$(RTL_FILES))
+$(1)/synth.v: $(1)/inputs.sha
+	$$(call synthesis,$(1),$(2))
+endef
 
-# Registers whose next state changed, proved on both syntheses; the plan of
-# cells that give them the new one; the patch placed and its nets routed on
+$(eval $(call resynthesis,$(BUILD)/resynth,$(PADDING_RTL_FILES)))
+$(eval $(call resynthesis,$(BUILD)/status_synth,$(RTL_FILES)))
+
+# Registers whose next state changed, proved on both syntheses, in a step of
+# its own that needs no layout; the plan of cells that give them the new one; the patch placed and its nets routed on
 # the base's final database; then the flow's own ECO (extraction, threshold
 # swaps where the margins need them) and final steps, each in a folder of its
 # own under the stage
-FUNCTION_ECO_INPUTS := $(BASE_FINAL_ODB) $(SYNTH_V) $(RESYNTH_V) $(FUNC_SDC) $(BACKEND_TCL) \
-                       flow/scripts/eco_compare.py flow/scripts/eco_netlist.py flow/scripts/eco_plan.py \
-                       flow/scripts/function_eco.tcl flow/scripts/function_eco_route.py flow/scripts/route_edit.tcl \
-                       flow/scripts/extract.tcl \
-                       flow/scripts/eco.tcl flow/scripts/final.tcl flow/scripts/stream.py
-FUNCTION_ECO_VARS   := $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) \
-                       $(ECO_HOLD_BUFFERS) $(ECO_HOLD_SWAPS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_SWAPS) \
-                       $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+FUNCTION_ECO_SCRIPTS := $(FUNC_SDC) $(BACKEND_TCL) \
+                        flow/scripts/eco_compare.py flow/scripts/eco_netlist.py flow/scripts/eco_plan.py \
+                        flow/scripts/function_eco.tcl flow/scripts/function_eco_route.py flow/scripts/route_edit.tcl \
+                        flow/scripts/extract.tcl \
+                        flow/scripts/eco.tcl flow/scripts/final.tcl flow/scripts/stream.py
+FUNCTION_ECO_VARS    := $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_PS) $(ECO_REPAIR) $(ECO_HOLD_MARGIN_PS) \
+                        $(ECO_HOLD_BUFFERS) $(ECO_HOLD_SWAPS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_SWAPS) \
+                        $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-$(FUNCTION_ECO_DIR)/inputs.sha: $(BASE_FINAL_ODB) $(RESYNTH_V) FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(FUNCTION_ECO_INPUTS) -- $(FUNCTION_ECO_VARS)
+# One functional ECO stage: folder, base final database, base synthesis, new
+# synthesis, name prefix of the new cells
+define function_eco
+$(1)/compare/inputs.sha: $(3) $(4) FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $(3) $(4) flow/scripts/eco_compare.py --
 
-$(FINAL_ODB): $(FUNCTION_ECO_DIR)/inputs.sha
-	rm -rf $(FUNCTION_ECO_DIR)/compare $(FUNCTION_ECO_DIR)/route $(FUNCTION_ECO_DIR)/eco $(FINAL_DIR)
-	mkdir -p $(FUNCTION_ECO_DIR)/route $(FUNCTION_ECO_DIR)/eco $(FINAL_DIR)
-	$(PIN) python3 flow/scripts/eco_compare.py $(SYNTH_V) $(RESYNTH_V) $(FUNCTION_ECO_DIR)/compare
-	$(PYROAD) flow/scripts/eco_netlist.py $(BASE_FINAL_ODB) $(FUNCTION_ECO_DIR)/base.json
-	$(PYROAD) flow/scripts/eco_netlist.py $(RESYNTH_V) $(FUNCTION_ECO_DIR)/new.json
-	$(PIN) python3 flow/scripts/eco_plan.py $(FUNCTION_ECO_DIR)/base.json $(FUNCTION_ECO_DIR)/new.json \
-	  $(FUNCTION_ECO_DIR)/compare/changed_registers.txt $(FUNCTION_ECO_DIR)/plan.json \
-	  | tee $(FUNCTION_ECO_DIR)/plan.log
-	BASE_FINAL_ODB=$(BASE_FINAL_ODB) PLAN_TCL=$(FUNCTION_ECO_DIR)/plan.tcl STAGE_DIR=$(FUNCTION_ECO_DIR)/route \
-	  $(TIMED) $(OPENROAD) -log $(FUNCTION_ECO_DIR)/route/function_eco.log flow/scripts/function_eco.tcl
-	$(TIMED) $(PYROAD) flow/scripts/function_eco_route.py $(FUNCTION_ECO_DIR)/route/patch.odb \
-	  $(FUNCTION_ECO_DIR)/route/touched_nets.txt $(FUNCTION_ECO_DIR)/route 2>&1 | tee $(FUNCTION_ECO_DIR)/route/route.log
-	EXTRACT_ODB=$(FUNCTION_ECO_DIR)/route/route.odb EXTRACT_SPEF=$(FUNCTION_ECO_DIR)/eco/route.spef \
-	  $(OPENROAD) -log $(FUNCTION_ECO_DIR)/eco/extract.log flow/scripts/extract.tcl
-	STAGE_DIR=$(FUNCTION_ECO_DIR)/eco $(TIMED) $(OPENROAD) -log $(FUNCTION_ECO_DIR)/eco/eco.log flow/scripts/eco.tcl
-	STAGE_DIR=$(FINAL_DIR) $(TIMED) $(OPENROAD) -log $(FINAL_DIR)/final.log flow/scripts/final.tcl
+$(1)/compare/changed_registers.txt: $(1)/compare/inputs.sha
+	find $(1)/compare -mindepth 1 ! -name inputs.sha -delete
+	$$(PIN) python3 flow/scripts/eco_compare.py $(3) $(4) $(1)/compare
+
+$(1)/inputs.sha: $(2) $(4) FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $(2) $(3) $(4) $$(FUNCTION_ECO_SCRIPTS) -- $$(FUNCTION_ECO_VARS) $(5)
+
+$(1)/final/final.odb: $(1)/inputs.sha $(1)/compare/changed_registers.txt
+	rm -rf $(1)/route $(1)/eco $(1)/final
+	mkdir -p $(1)/route $(1)/eco $(1)/final
+	$$(PYROAD) flow/scripts/eco_netlist.py $(2) $(1)/base.json
+	$$(PYROAD) flow/scripts/eco_netlist.py $(4) $(1)/new.json
+	ECO_NAME_PREFIX=$(5) $$(PIN) python3 flow/scripts/eco_plan.py $(1)/base.json $(1)/new.json \
+	  $(1)/compare/changed_registers.txt $(1)/plan.json | tee $(1)/plan.log
+	BASE_FINAL_ODB=$(2) PLAN_TCL=$(1)/plan.tcl STAGE_DIR=$(1)/route \
+	  $$(TIMED) $$(OPENROAD) -log $(1)/route/function_eco.log flow/scripts/function_eco.tcl
+	$$(TIMED) $$(PYROAD) flow/scripts/function_eco_route.py $(1)/route/patch.odb \
+	  $(1)/route/touched_nets.txt $(1)/route 2>&1 | tee $(1)/route/route.log
+	EXTRACT_ODB=$(1)/route/route.odb EXTRACT_SPEF=$(1)/eco/route.spef \
+	  $$(OPENROAD) -log $(1)/eco/extract.log flow/scripts/extract.tcl
+	STAGE_DIR=$(1)/eco $$(TIMED) $$(OPENROAD) -log $(1)/eco/eco.log flow/scripts/eco.tcl
+	STAGE_DIR=$(1)/final $$(TIMED) $$(OPENROAD) -log $(1)/final/final.log flow/scripts/final.tcl
+endef
+
+# Release 1.5, the padding code, on release 1.4; release 1.6, the status
+# cover of events between stages, on release 1.5
+$(eval $(call function_eco,$(FUNCTION_ECO_DIR),$(BASE_FINAL_ODB),$(SYNTH_V),$(RESYNTH_V),eco_padding))
+$(eval $(call function_eco,$(STATUS_ECO_DIR),$(PADDING_ODB),$(RESYNTH_V),$(STATUS_SYNTH_V),eco_status))
 
 # ============================================================================
 # Own checks on the final layout
@@ -376,7 +419,7 @@ four-state:
 
 # Floorplan targets, threshold mix and lanes on the final layout
 final-check: $(FINAL_ODB)
-	$(PYROAD) flow/scripts/check_floorplan.py $(FINAL_ODB) $(RESYNTH_V)
+	$(PYROAD) flow/scripts/check_floorplan.py $(FINAL_ODB) $(STATUS_SYNTH_V)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -392,31 +435,36 @@ $(PICTURE_PNG): $(FINAL_ODB) flow/scripts/picture.tcl
 	PIC_ODB=$(FINAL_ODB) PIC_PNG=$@ QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit -gui \
 	  -threads $(NUM_THREADS) -log $(@D)/picture.log flow/scripts/picture.tcl
 
+# The reports below are of the last functional ECO, release 1.6's
+LAST_ECO_DIR   := $(STATUS_ECO_DIR)
+LAST_ECO_BASE  := $(PADDING_ODB)
+LAST_ECO_CELLS := *eco_status_*
+
 # Slack at the changed registers' data pins, on the base and on the ECO'd
 # final database
 .PHONY: eco-paths
 eco-paths: $(FINAL_ODB)
 	for side in base eco; do \
-	  if [ $$side = base ]; then odb=$(BASE_FINAL_ODB); else odb=$(FINAL_ODB); fi; \
+	  if [ $$side = base ]; then odb=$(LAST_ECO_BASE); else odb=$(FINAL_ODB); fi; \
 	  PATHS_ODB=$$odb PATHS_SPEF=$$(dirname $$odb)/final.spef PATHS_LABEL=$$side \
-	  PATHS_REGISTERS=$(FUNCTION_ECO_DIR)/compare/changed_registers.txt \
-	  PATHS_OUT=$(FUNCTION_ECO_DIR)/touched_paths_$$side.txt $(OPENROAD) flow/scripts/eco_paths.tcl || exit 1; \
+	  PATHS_REGISTERS=$(LAST_ECO_DIR)/compare/changed_registers.txt \
+	  PATHS_OUT=$(LAST_ECO_DIR)/touched_paths_$$side.txt $(OPENROAD) flow/scripts/eco_paths.tcl || exit 1; \
 	done
 
 # DRC windows that hold the ECO's new cells and rerouted wires
 .PHONY: eco-windows
 eco-windows: $(FINAL_ODB)
-	$(PYROAD) flow/scripts/eco_windows.py $(FINAL_ODB) '*eco_padding_*' $(FUNCTION_ECO_DIR)/route/touched_nets.txt \
-	  | grep -v '^swig/python detected a memory leak' > $(FUNCTION_ECO_DIR)/eco_windows.txt
-	cat $(FUNCTION_ECO_DIR)/eco_windows.txt
+	$(PYROAD) flow/scripts/eco_windows.py $(FINAL_ODB) '$(LAST_ECO_CELLS)' $(LAST_ECO_DIR)/route/touched_nets.txt \
+	  | grep -v '^swig/python detected a memory leak' > $(LAST_ECO_DIR)/eco_windows.txt
+	cat $(LAST_ECO_DIR)/eco_windows.txt
 
 # The flow's DRC deck on clips of the base's and the ECO'd GDS around each of
 # those windows, failing on a marker that the ECO'd clip has and the base's
 # has not: the project's own check, beside sign-off's seeded draws
 .PHONY: eco-drc-clips
 eco-drc-clips: $(FINAL_ODB)
-	$(PIN) $(PYTHON_EXE) flow/scripts/drc_clip.py $(dir $(BASE_FINAL_ODB))final.gds $(FINAL_DIR)/final.gds \
-	  $(FUNCTION_ECO_DIR)/eco_windows.txt $(FUNCTION_ECO_DIR)/drc_clips
+	$(PIN) $(PYTHON_EXE) flow/scripts/drc_clip.py $(dir $(LAST_ECO_BASE))final.gds $(FINAL_DIR)/final.gds \
+	  $(LAST_ECO_DIR)/eco_windows.txt $(LAST_ECO_DIR)/drc_clips
 
 # Picture of the functional ECO's cells and rerouted nets (runs/eco_area.png
 # is a copy of it)
@@ -424,7 +472,7 @@ ECO_PICTURE_PNG := $(FINAL_DIR)/eco_area.png
 eco-picture: $(ECO_PICTURE_PNG)
 
 $(ECO_PICTURE_PNG): $(FINAL_ODB) flow/scripts/eco_picture.tcl
-	PIC_ODB=$(FINAL_ODB) PIC_PNG=$@ PIC_CELLS='*eco_padding_*' PIC_NETS=$(FUNCTION_ECO_DIR)/route/touched_nets.txt \
+	PIC_ODB=$(FINAL_ODB) PIC_PNG=$@ PIC_CELLS='$(LAST_ECO_CELLS)' PIC_NETS=$(LAST_ECO_DIR)/route/touched_nets.txt \
 	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit -gui \
 	  -threads $(NUM_THREADS) -log $(@D)/eco_picture.log flow/scripts/eco_picture.tcl
 

@@ -536,7 +536,7 @@ The registers are listed in the following table. Addresses are byte addresses. A
      - 0
      - no function
 
-``Z_TOLERANCE`` and ``T_WINDOW`` are copied at the start of each event, and a write therefore changes the events that start after it (section 7). A count may change before the header of its event has been sent. When ``STATUS`` reads 0, the counts cover all beats and events received since the core reset.
+``Z_TOLERANCE`` and ``T_WINDOW`` are copied at the start of each event, and a write therefore changes the events that start after it (section 7). Bit 0 of ``STATUS`` is 1 from an event's ``track_start`` beat until S1 hands the event on, bit 1 from then until S2 hands it on, and bit 2 from then until its last result word has been transferred, so ``STATUS`` reads 0 only when no event is inside the block. A count may change before the header of its event has been sent. When ``STATUS`` reads 0, the counts cover all beats and events received since the core reset.
 
 6 Resets
 ========

@@ -804,7 +804,7 @@ Release 1.0 (commit 30b9cf7, run SO7) was not signed off, because 16 pins at SS 
 21 Change Record
 ================
 
-Releases 1.0 to 1.4 are built from the RTL frozen in section 19 and differ only in layout. Release 1.5 is a functional ECO on the layout of release 1.4. Its change is given in the following table. No other port or register changes.
+Releases 1.0 to 1.4 are built from the RTL frozen in section 19 and differ only in layout. Release 1.5 is a functional ECO on the layout of release 1.4, and release 1.6 is one on the layout of release 1.5. Their changes are given in the following table. No other port or register changes.
 
 .. list-table::
    :header-rows: 1
@@ -816,3 +816,6 @@ Releases 1.0 to 1.4 are built from the RTL frozen in section 19 and differ only 
    * - 1.5
      - Positions of an association word at or beyond track_count carry the padding code 7'h7E instead of 7'h7F. A track without a vertex keeps 7'h7F, and a track in a vertex keeps its vertex number, 0 to 63.
      - The trigger formatter forwards association words without the header, so it could not tell the padding of an event's last association word from tracks without a vertex (DR-16).
+   * - 1.6
+     - ``STATUS`` bit 1 is also 1 while an event passes from S1 to S2, and bit 2 while it passes from S2 to S3 (the interface specification, section 5.2).
+     - ``STATUS`` read 0 for a few cycles at each hand-over, while the event was held between the stages, so counts read after it could miss that event.

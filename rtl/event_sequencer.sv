@@ -86,7 +86,11 @@ module event_sequencer (
   // Status pulses
   output logic                  header_sent,
   output logic                  non_converged_event,
-  output logic                  overflow_event
+  output logic                  overflow_event,
+
+  // Events between stages, for STATUS
+  output logic                  group_waiting,
+  output logic                  emit_waiting
 );
 
   // ==========================================================================
@@ -323,6 +327,17 @@ module event_sequencer (
   end
 
   assign group_acc_granted = (sums_holder == HOLDER_GROUP);
+
+  // ==========================================================================
+  // Events held between stages
+  // ==========================================================================
+
+  // An event is in none of the stages' busy flags from S1's done pulse until
+  // S2 has started on it, and from S2's done until S3 has left idle. STATUS
+  // counts these cycles to the next stage, so it never reads 0 with an event
+  // inside the block.
+  assign group_waiting = load_done | waiting_valid | group_start;
+  assign emit_waiting  = handoff_valid | emit_start;
 
   // Read port follows the holder
   always_comb begin

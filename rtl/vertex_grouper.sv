@@ -83,6 +83,8 @@ module vertex_grouper #(
   logic        load_busy;
   logic        group_busy;
   logic        emit_busy;
+  logic        group_waiting;
+  logic        emit_waiting;
   logic        header_sent;
   logic        framing_error;
   logic        non_converged_event;
@@ -121,8 +123,8 @@ module vertex_grouper #(
     .z_tolerance         (z_tolerance),
     .t_window            (t_window),
     .load_busy           (load_busy),
-    .group_busy          (group_busy),
-    .emit_busy           (emit_busy),
+    .group_busy          (group_busy | group_waiting),
+    .emit_busy           (emit_busy | emit_waiting),
     .header_sent         (header_sent),
     .framing_error       (framing_error),
     .non_converged_event (non_converged_event),
@@ -398,7 +400,9 @@ module vertex_grouper #(
     .result_type           (result_data[63:62]),
     .header_sent           (header_sent),
     .non_converged_event   (non_converged_event),
-    .overflow_event        (overflow_event)
+    .overflow_event        (overflow_event),
+    .group_waiting         (group_waiting),
+    .emit_waiting          (emit_waiting)
   );
 
   // ==========================================================================

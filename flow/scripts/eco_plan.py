@@ -27,7 +27,7 @@ PATTERNS       = 16384
 CHECK_PATTERNS = 262144
 PROOF_SUPPORT  = 20
 TEST_INPUTS    = ("scan_en", "test_mode")
-NAME_PREFIX    = "eco_padding"
+NAME_PREFIX    = os.environ["ECO_NAME_PREFIX"]
 
 
 # ============================================================================
