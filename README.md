@@ -73,7 +73,7 @@ ECO note for the chip team are in `doc/integration.rst`, sections 9 and 10.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `vertex_grouper.sv` is the top |
-| `eco/` | the functional ECO's RTL patch, reversed by the base synthesis to build release 1.4 |
+| `eco/` | the RTL patches of the functional ECOs (releases 1.5 and 1.6), reversed to build the releases before |
 | `sim/` | simulation models of the three memory macros |
 | `model/` | bit-exact Python reference model and its unit tests |
 | `tb/` | self-checking testbench, four-state simulation, scan shift simulation |
@@ -90,13 +90,14 @@ tests, the tests of flow scripts (`flow/tests/`), `signoff run signoff/vertex_gr
 lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed
 database and the floorplan check.
 
-`make signoff` builds release 1.4 from its RTL (the base synthesis reverses `eco/padding_code.patch` on a copy
-of `rtl/result_formatter.sv`), then the functional ECO stage on its final database
-(`build/vertex_grouper/function_eco/`), runs the own checks (clock report, scan shift simulation, four-state
-simulation, floorplan check) on the ECO'd block and the whole sign-off; `make base` builds release 1.4 alone.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make eco-paths`, `make eco-windows`, `make eco-drc-clips`
-and `make eco-picture` report the ECO's touched paths, its DRC windows, the flow's DRC deck on clips of those
-windows against the base, and its area; `make picture` draws the routed layout, `make
+`make signoff` builds release 1.4 from its RTL (the base synthesis reverses `eco/status_busy.patch` and then
+`eco/padding_code.patch` on copies of the files that they change), then the functional ECO of release 1.5 on
+its final database (`build/vertex_grouper/function_eco/`) and that of release 1.6 on release 1.5's
+(`build/vertex_grouper/status_eco/`), runs the own checks (clock report, scan shift simulation, four-state
+simulation, floorplan check) on release 1.6 and the whole sign-off; `make base` builds release 1.4 alone and
+`make padding` release 1.5. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make eco-paths`, `make eco-windows`, `make eco-drc-clips`
+and `make eco-picture` report the last ECO's touched paths, its DRC windows, the flow's DRC deck on clips of
+those windows against release 1.5, and its area; `make picture` draws the routed layout, `make
 views` writes the hand-off views into `build/vertex_grouper/views/`, `make check-views` holds them to the
 layout, and `make datasheet RUN=name COMMIT=hash` writes the datasheet's tables. Every stage writes under
 `build/`, is redone when the content of its inputs changes, and adds its wall time to
@@ -111,7 +112,7 @@ The project needs these installed tools:
 |---|---|
 | `signoff` (1.6) | the project's sign-off: only SIGNOFF PASS is signed off |
 | OpenROAD | floorplan, placement, clock tree, routing, timing |
-| Yosys with read_slang | synthesis |
+| Yosys with read_slang, and its ABC (`yosys-abc`) | synthesis; the functional ECO's register compare |
 | Verilator | testbench |
 | Icarus Verilog | four-state simulation |
 | KLayout, with its Python module (`PYTHON_EXE`) | GDS, and the flow's DRC deck on clips of the ECO's windows |
