@@ -29,6 +29,15 @@ PROOF_SUPPORT  = 20
 TEST_INPUTS    = ("scan_en", "test_mode")
 NAME_PREFIX    = os.environ["ECO_NAME_PREFIX"]
 
+# Uniform values hit an equality on a wide bus (a register address, say)
+# almost never, so a change behind one reads as no change. Biased patterns
+# are four times as many: a quarter uniform, half with ones at 1 in 8 and a
+# quarter with zeros at 1 in 8, which hit small constants and their
+# complements.
+BIASED = {"uniform": False, "biased": True}[os.environ["ECO_PATTERNS"]]
+if BIASED:
+    PATTERNS *= 4
+
 
 # ============================================================================
 # Cell functions
@@ -106,7 +115,15 @@ class Cell:
 
 def cut_value(name, width):
     generator = random.Random(f"{name}/{width}")
-    return generator.getrandbits(width)
+    if not BIASED:
+        return generator.getrandbits(width)
+    uniform, first, second, third = (generator.getrandbits(width) for _ in range(4))
+    quarter = width // 4
+    uniform_bits = (1 << quarter) - 1
+    ones_bits = ((1 << (3 * quarter)) - 1) & ~uniform_bits
+    zeros_bits = ((1 << width) - 1) & ~(uniform_bits | ones_bits)
+    return ((uniform & uniform_bits) | (first & second & third & ones_bits)
+            | ((first | second | third) & zeros_bits))
 
 
 class Netlist:
