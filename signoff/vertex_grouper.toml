@@ -6,47 +6,45 @@ include = "signoff/vertex_grouper.limits.toml"
 design  = "design.json"
 patience = 4
 
-# Built views: the block after its functional ECO, on release 1.4's layout,
-# and the synthesis of the changed RTL
+# Built views: release 1.6, the functional ECO on release 1.5's layout, and
+# the synthesis of the changed RTL
 [files]
-synth = "build/vertex_grouper/resynth/synth.v"
-odb   = "build/vertex_grouper/function_eco/final/final.odb"
-gds   = "build/vertex_grouper/function_eco/final/final.gds"
+synth = "build/vertex_grouper/status_synth/synth.v"
+odb   = "build/vertex_grouper/status_eco/final/final.odb"
+gds   = "build/vertex_grouper/status_eco/final/final.gds"
 
 # ============================================================================
 # Functional ECO
 # ============================================================================
 
-# Release 1.5 is a functional ECO on release 1.4's final database. The 21
-# cells under except are the gates that fed only the six changed registers'
-# old next state (flow/scripts/eco_plan.py lists them as dead), removed with
-# their nets. Fill taken out beside the new cells and put back is not a cell
-# of the netlist.
+# Release 1.6 is a functional ECO on release 1.5's final database, itself one
+# on release 1.4's. The cells under except are the gates that fed only the
+# old next state of registers/response_data[1] and [2], which the plan removes.
+# They and the goals below are from the plan on release 1.5's synthesis
+# netlist as a stand-in base (run SP1); the stage's own plan on release 1.5's
+# final database gives the figures that hold. Fill taken out beside the new
+# cells and put back is not a cell of the netlist.
 [frozen]
-start  = "build/vertex_grouper/final/final.odb"
+start  = "build/vertex_grouper/function_eco/final/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["emit.u_result_formatter._1467_", "emit.u_result_formatter._1468_", "emit.u_result_formatter._1493_",
-          "emit.u_result_formatter._1494_", "emit.u_result_formatter._1495_", "emit.u_result_formatter._1665_",
-          "emit.u_result_formatter._1666_", "emit.u_result_formatter._1667_", "emit.u_result_formatter._1668_",
-          "emit.u_result_formatter._1669_", "emit.u_result_formatter._1670_", "emit.u_result_formatter._1671_",
-          "emit.u_result_formatter._1712_", "emit.u_result_formatter._1714_", "emit.u_result_formatter._1715_",
-          "emit.u_result_formatter._1717_", "emit.u_result_formatter._2049_", "emit.u_result_formatter._2050_",
-          "emit.u_result_formatter._2070_", "emit.u_result_formatter._2071_", "emit.u_result_formatter._2072_"]
-reason = "dead gates of the six registers whose next state the padding code changed, removed by the ECO"
+except = ["registers._1374_", "registers._1375_", "registers._1376_", "registers._1377_", "registers._1378_",
+          "registers._1381_", "registers._1382_", "registers._1383_", "registers._1384_"]
+reason = "dead gates of the two STATUS bits whose next state the ECO changes, removed by it"
 
-# The patch plan: 22 new cells, no cell moved, and 95 nets whose wires
-# change (74 routed again, the 21 dead gates' outputs removed)
+# The patch plan: 14 new cells, no cell moved, and 53 nets whose wires change
+# (14 new, 30 base nets with a pin added or removed, the 9 dead gates'
+# outputs removed)
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 22
+max    = 14
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 95
+max    = 53
 
 # Modes
 [[mode]]
