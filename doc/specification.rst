@@ -793,13 +793,11 @@ The RTL is frozen at commit 87e8357, whose RTL last changed in commit 0282a8e. F
 20 Release
 ==========
 
-Release 1.2 (commit 32ee38b) is built from a clean checkout as run SO13 on the frozen RTL. It is signed off:
-sign-off with the release bars ended SIGNOFF PASS on its build, and the sign-off's pending list holds no item. Its
-flow is made to repeat byte for byte at the same thread count, and the SHA-256 of each delivered file is
-recorded with the run, so that a rebuild can be compared with it. Release 1.2 holds the layout of release 1.1 (tag v1.1, commit 1670a71, runs SO11 and
-SO12) and supersedes it, because a build of release 1.1's commit gave that layout or another one by chance.
-Release 1.0 (commit 30b9cf7, run SO7) was not signed off, because 16 pins at SS and 7 at TT were over the
-320 ps slew limit.
+Release 1.5 (the flow of commit a4b7ecd, run SO24) is signed off: one ``make signoff`` from a fresh clone with
+an empty build folder built release 1.4 byte for byte and the functional ECO on it, and its sign-off ended
+SIGNOFF PASS with the pending list empty; with the release bars it passed as well (run FE13). The flow repeats
+byte for byte at the same thread count, and the SHA-256 of each delivered file is recorded with the run.
+Release 1.6 (section 21) is a functional ECO on release 1.5's final database and is not yet signed off.
 
 21 Change Record
 ================
