@@ -939,6 +939,26 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - 11,903 (62.7%)
+   * - B4
+     - cc0a2c0, 0687ac4
+     - 192
+     - bench run ``status_handover``: on release 1.5's RTL ``STATUS`` reads 0 at offsets 127, 128 (S1 to S2) and 445, 446 (S2 to S3), 6 errors; on release 1.6's RTL bench passes, 15 of 15 items; ``make ci-signoff``: coverage 100% / 99.8%, mutants pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - SP1
+     - 7a763de
+     - 192
+     - plan of the status ECO on release 1.5's synthesis netlist as a stand-in base: uniform patterns stop (no change seen); biased patterns: 14 cells, 9 dead, 25 base nets proved over their support, 53 nets to change
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 2 Records
 =========
@@ -976,4 +996,7 @@ The records below give the causes, fixes and figures of the runs that decided so
   hold swaps, the clean build of release 1.4, its views and files.
 - ``release_1_5.rst``: B3, SO22, FE1 to FE15, SO23 and SO24, the padding code as a functional ECO on release
   1.4's final database, the stage's route, release 1.4 built again, and the clean build of release 1.5.
+- ``release_1_6.rst``: B4, SP1 and SO25, the STATUS cover as a functional ECO on release 1.5's final
+  database, the register compare across modules, the plan's biased patterns and the clean build on this
+  machine.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.

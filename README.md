@@ -52,10 +52,20 @@ Release 1.5 (the flow of commit a4b7ecd, built by SO24) is signed off: the assoc
 (review finding DR-16), made as a functional ECO on release 1.4's final database. It supersedes release 1.4
 (commit 86db067, run SO21) for the function; release 1.4 is still built, byte for byte, as the base of the
 ECO. The abstract and the mode constraints are release 1.4's byte for byte; the views, their SHA-256 and the
-ECO note for the chip team are in `doc/integration.rst`, sections 9 and 10.
+ECO note for the chip team are in `doc/integration.rst`, sections 9 and 10. The table above is release 1.5's.
+
+Release 1.6 is not yet built or signed off. It makes `STATUS` cover an event while it passes from S1 to S2 and
+from S2 to S3 (interface specification, section 5.2), as a functional ECO on release 1.5's final database
+(`runs/release_1_6.rst`). Its RTL, the bench run `status_handover` (run B4: fails on release 1.5's RTL, passes
+on release 1.6's) and the flow of both ECO stages are in the tree; `make ci` passes on it.
 
 ## Open
 
+- Release 1.6's layout: SO25, a `make final` from an empty build folder on this machine, had not reached the
+  functional ECO stages when these records were written (`runs/release_1_6.rst`, section 4).
+- The except list and the goals of `signoff/vertex_grouper.toml` for release 1.6 come from the plan on release
+  1.5's synthesis netlist as a stand-in base (run SP1), not from the stage's own plan on release 1.5's final
+  database.
 - The own DRC check on clips of the ECO's 16 windows (`make eco-drc-clips`, run DC1) fails on one new M4.S.5
   marker (parallel run under 44 nm on adjacent M4 tracks) in c20r1, a rule that release 1.4 breaks 62 times in
   the same windows and sign-off's draws do not judge.
