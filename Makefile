@@ -360,8 +360,9 @@ FUNCTION_ECO_VARS    := $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_P
                         $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # One functional ECO stage: folder, base final database, base synthesis, new
-# synthesis, name prefix of the new cells, and the plan's simulation patterns
-# (uniform, or biased for a change behind a register address)
+# synthesis, name prefix of the new cells, the plan's simulation patterns
+# (uniform, or biased for a change behind a register address), and 1 to take
+# the base nets that the old logic read first, so its hold buffers stay
 define function_eco
 $(1)/compare/inputs.sha: $(3) $(4) FORCE
 	@mkdir -p $$(@D)
@@ -373,14 +374,14 @@ $(1)/compare/changed_registers.txt: $(1)/compare/inputs.sha
 
 $(1)/inputs.sha: $(2) $(4) FORCE
 	@mkdir -p $$(@D)
-	@$$(STAMP) $$@ $(2) $(3) $(4) $$(FUNCTION_ECO_SCRIPTS) -- $$(FUNCTION_ECO_VARS) $(5) $(6)
+	@$$(STAMP) $$@ $(2) $(3) $(4) $$(FUNCTION_ECO_SCRIPTS) -- $$(FUNCTION_ECO_VARS) $(5) $(6) $(7)
 
 $(1)/final/final.odb: $(1)/inputs.sha $(1)/compare/changed_registers.txt
 	rm -rf $(1)/route $(1)/eco $(1)/final
 	mkdir -p $(1)/route $(1)/eco $(1)/final
 	$$(PYROAD) flow/scripts/eco_netlist.py $(2) $(1)/base.json
 	$$(PYROAD) flow/scripts/eco_netlist.py $(4) $(1)/new.json
-	ECO_NAME_PREFIX=$(5) ECO_PATTERNS=$(6) $$(PIN) python3 flow/scripts/eco_plan.py $(1)/base.json $(1)/new.json \
+	ECO_NAME_PREFIX=$(5) ECO_PATTERNS=$(6) ECO_KEEP_PATHS=$(7) $$(PIN) python3 flow/scripts/eco_plan.py $(1)/base.json $(1)/new.json \
 	  $(1)/compare/changed_registers.txt $(1)/plan.json | tee $(1)/plan.log
 	BASE_FINAL_ODB=$(2) PLAN_TCL=$(1)/plan.tcl STAGE_DIR=$(1)/route \
 	  $$(TIMED) $$(OPENROAD) -log $(1)/route/function_eco.log flow/scripts/function_eco.tcl
@@ -395,8 +396,8 @@ endef
 # Release 1.5, the padding code, on release 1.4; release 1.6, the status
 # cover of events between stages, on release 1.5. The status registers change
 # only on a read of STATUS, which uniform patterns reach once in 65,536.
-$(eval $(call function_eco,$(FUNCTION_ECO_DIR),$(BASE_FINAL_ODB),$(SYNTH_V),$(RESYNTH_V),eco_padding,uniform))
-$(eval $(call function_eco,$(STATUS_ECO_DIR),$(PADDING_ODB),$(RESYNTH_V),$(STATUS_SYNTH_V),eco_status,biased))
+$(eval $(call function_eco,$(FUNCTION_ECO_DIR),$(BASE_FINAL_ODB),$(SYNTH_V),$(RESYNTH_V),eco_padding,uniform,0))
+$(eval $(call function_eco,$(STATUS_ECO_DIR),$(PADDING_ODB),$(RESYNTH_V),$(STATUS_SYNTH_V),eco_status,biased,1))
 
 # ============================================================================
 # Own checks on the final layout

@@ -18,21 +18,23 @@ gds   = "build/vertex_grouper/status_eco/final/final.gds"
 # ============================================================================
 
 # Release 1.6 is a functional ECO on release 1.5's final database, itself one
-# on release 1.4's. The cells under except are the gates that fed only the
-# old next state of registers/response_data[1] and [2], which the plan removes.
-# They and the goals below are from the plan on release 1.5's synthesis
-# netlist as a stand-in base (run SP1); the stage's own plan on release 1.5's
-# final database gives the figures that hold. Fill taken out beside the new
-# cells and put back is not a cell of the netlist.
+# on release 1.4's. The cells under except are the gates and two hold buffers
+# that fed only the old next state of registers/response_data[1] and [2],
+# which the plan removes. They and the goals below are from the plan on release
+# 1.4's global-route database (run SP2), whose netlist in these modules is
+# release 1.5's final one but for threshold swaps; the stage's own plan on
+# release 1.5's final database gives the figures that hold. Fill taken out
+# beside the new cells and put back is not a cell of the netlist.
 [frozen]
 start  = "build/vertex_grouper/function_eco/final/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["registers._1374_", "registers._1375_", "registers._1376_", "registers._1377_", "registers._1378_",
-          "registers._1381_", "registers._1382_", "registers._1383_", "registers._1384_"]
-reason = "dead gates of the two STATUS bits whose next state the ECO changes, removed by it"
+          "registers._1381_", "registers._1382_", "registers._1383_", "registers._1384_", "registers.hold18650",
+          "registers.hold21850"]
+reason = "dead cells of the two STATUS bits whose next state the ECO changes, removed by it"
 
-# The patch plan: 14 new cells, no cell moved, and 53 nets whose wires change
-# (14 new, 30 base nets with a pin added or removed, the 9 dead gates'
+# The patch plan: 14 new cells, no cell moved, and 50 nets whose wires change
+# (14 new, 25 base nets with a pin added or removed, the 11 dead cells'
 # outputs removed)
 [[goal]]
 figure = "cells_moved"
@@ -44,7 +46,7 @@ max    = 14
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 53
+max    = 50
 
 # Modes
 [[mode]]

@@ -38,6 +38,12 @@ BIASED = {"uniform": False, "biased": True}[os.environ["ECO_PATTERNS"]]
 if BIASED:
     PATTERNS *= 4
 
+# With ECO_KEEP_PATHS at 1, a base net that a gate of a changed register's old
+# next-state logic reads is taken before any other of equal values. The old
+# logic then hands its inputs over with the hold buffers in front of them, and
+# those buffers stay in the paths instead of falling dead.
+KEEP_PATHS = {"0": False, "1": True}[os.environ["ECO_KEEP_PATHS"]]
+
 
 # ============================================================================
 # Cell functions
@@ -289,6 +295,17 @@ def main():
         cell = base.cells[name]
         return abs(cell["x"] - place[0]) + abs(cell["y"] - place[1])
 
+    # Nets that the old logic's gates read, buffers not counted
+    old_inputs = set()
+    if KEEP_PATHS:
+        for name in changed:
+            cells, _ = base.cone(base.cells[name]["pins"]["D"], base_points)
+            for cell_name in cells:
+                cell = base.cells[cell_name]
+                if cell["master"].startswith("BUF"):
+                    continue
+                old_inputs.update(cell["pins"][pin] for pin in base.library[cell["master"]].inputs)
+
     plan_cells = []
     plan_nets = []
     reused = {}
@@ -303,7 +320,8 @@ def main():
         value = new_values[net]
         candidates = by_value.get(value, [])
         if candidates:
-            chosen = min(candidates, key=lambda candidate: (distance(candidate, place), candidate))
+            chosen = min(candidates, key=lambda candidate: (candidate not in old_inputs,
+                                                            distance(candidate, place), candidate))
             reused[chosen] = net
             made[net] = ("base", chosen)
             return made[net]
