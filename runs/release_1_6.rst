@@ -64,8 +64,8 @@ in 3 min 27 s. The renumbered register is bit 0 of the sequencer's start count. 
 proofs alone the compactor took 3 to 4 minutes, and one Yosys SAT proof of the whole label file had not ended
 after 5 minutes, where ABC took 5 seconds.
 
-3 The Plan on a Stand-In Base (SP1)
-===================================
+3 The Plan on Stand-In Bases (SP1, SP2)
+=======================================
 
 The plan needs the base's netlist, and no layout of release 1.5 was yet built on this machine, so
 ``eco_plan.py`` ran with release 1.5's synthesis netlist as a stand-in base (same module logic, no placement,
@@ -82,8 +82,89 @@ stand-in base the plan then gave::
   eco_plan: 2 registers, 14 cells to add, 9 dead cells, 25 base nets used
 
 The 14 cells are the read path of bits 1 and 2 and the ORs of the hand-over registers; each of the 25 base
-nets used was proved over its support (20 inputs at most). With the new nets, the 30 base nets that gain or
-lose a pin and the 9 dead gates' outputs, 53 nets would change. ``signoff/vertex_grouper.toml`` takes its
-except list and goals (14 cells added, 53 nets rerouted, no cell moved) from this plan. The stage's own plan
-runs on release 1.5's final database, whose netlist holds the layout's repair buffers and resized cells, and
-its figures can differ.
+nets used was proved over its support (20 inputs at most).
+
+SP2 ran the same plan on release 1.4's global-route database from SO25 (section 4), whose netlist in the
+register and sequencer modules is that of release 1.5's final database but for the base ECO's threshold swaps,
+which change no function. It holds the layout's hold buffers, and five of them fell dead with the old gates,
+because the plan reused the nets ahead of them. The stage now takes a base net that a gate of the old logic
+reads before any other of equal values (``ECO_KEEP_PATHS=1``, commit 595ac2b; release 1.5's stage keeps the
+old choice)::
+
+  eco_plan: 2 registers, 14 cells to add, 11 dead cells, 25 base nets used
+  add registers/eco_status_1 OA211x2_ASAP7_75t_L {'Y': 'registers/eco_status_net_1', 'A1': 'registers/net18633', ...
+  dead registers/hold18650 BUFx2_ASAP7_75t_L
+  dead registers/hold21850 BUFx2_ASAP7_75t_L
+
+Three of the five buffers now stay in the paths. The other two delayed a signal that the new logic changes,
+so no base net carries it, and their delay is gone from those paths; whether the ECO's hold swaps make it up
+has not been timed. With the 14 new nets, the 25 base nets that gain or lose a pin and the 11 dead cells'
+outputs, 50 nets change. ``signoff/vertex_grouper.toml`` takes its except list and goals (14 cells added, 50
+nets rerouted, no cell moved) from SP2. The stage's own plan runs on release 1.5's final database and gives the
+figures that hold.
+
+4 The Clean Build SO25
+======================
+
+This machine is new (Debian 13.6, 15 cores of an Intel Xeon at 2.0 GHz, 48 GB) and started with no build.
+SO25 is ``make final NUM_THREADS=8 CPU_SET=0-7`` in a fresh clone of commit 2556610 with an empty build folder
+under ``/var/cache``, started at 03:07 UTC. It was stopped in its tree stage at 03:30 for the comment fix in
+``cts.tcl`` (commit bbc3557, an input of that stage) and started again as ``make base`` at 03:31, which took up
+the finished stages; the clone was fast-forwarded during its route to the later commits, whose changes lie
+outside the base stages. A script runs ``make final`` when the base has ended. Every output so far is byte for
+byte release 1.4's record (``release_1_4.rst``, section 5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Output of SO25
+     - SHA-256 (first 12 digits)
+     - Equal to
+   * - synthesis netlist, floorplan, global placement
+     - ``810e693ad0d4``, ``cb4887685e0c``, ``b9ae2f902398``
+     - SO19, SO20, SO21
+   * - placement, tree, global route
+     - ``ce7fd658a9c4``, ``ef8de3a8e6e1``, ``3ad5a94c61df``
+     - SO19, SO20, SO21
+
+The syntheses of releases 1.5 and 1.6 and both register compares were made in the same build on CPUs 11 and 12
+beside the route (``make -j2`` of the two compare steps), with the results of section 2. Stage times on this
+machine: synthesis 72 s, floorplan 52 s, global placement 192 s, placement 285 s, tree 1,072 s, global route
+and its repairs about 36 min. The detailed route runs much slower than on the machine of SO24, whose whole
+route took 6,894 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Iteration
+     - Wall time
+     - Violations after it
+   * - 0
+     - 43 min 31 s
+     - 27,372
+   * - 1
+     - 72 min 20 s
+     - 6,436
+   * - 2
+     - 58 min 12 s
+     - 6,118
+   * - 3
+     - running at 07:33 UTC
+     - 4,677 at 30%
+
+At that pace the base route, its ECO and final stage and the two functional ECO stages do not end within this
+session, so release 1.6 has no layout, no own checks and no sign-off run yet.
+
+5 Not Checked
+=============
+
+Release 1.6's layout is not built: its plan on release 1.5's final database, placement, route, timing ECO,
+final stage, own checks (scan shift, four-state, clock report, floorplan check), sign-off, views, release bars
+and DRC windows have not run. Sign-off's except list and goals are SP2's, a plan on a stand-in base. The hold of
+the two paths whose hold buffers the plan removes has not been timed. ``make ci`` (``.ci/run`` in a clean clone
+with an empty home folder) passed at commit 989ea86 in 1,468 s, before the plan's changes of commits 7a763de
+and 595ac2b, which no CI step runs. The bench run ``status_handover`` covers a lone event; hand-overs with a
+second event waiting behind the first are covered by the other runs' reads of ``STATUS`` only where they happen
+to fall.

@@ -959,6 +959,16 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
      - \-
+   * - SP2
+     - 595ac2b
+     - 192
+     - the same plan on SO25's global-route database as a stand-in base: five hold buffers dead; with the old logic's input nets taken first, 14 cells, 11 dead (two hold buffers), 25 base nets proved over their support, 50 nets to change; sign-off's goals set from it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 2 Records
 =========
@@ -996,7 +1006,7 @@ The records below give the causes, fixes and figures of the runs that decided so
   hold swaps, the clean build of release 1.4, its views and files.
 - ``release_1_5.rst``: B3, SO22, FE1 to FE15, SO23 and SO24, the padding code as a functional ECO on release
   1.4's final database, the stage's route, release 1.4 built again, and the clean build of release 1.5.
-- ``release_1_6.rst``: B4, SP1 and SO25, the STATUS cover as a functional ECO on release 1.5's final
+- ``release_1_6.rst``: B4, SP1, SP2 and SO25, the STATUS cover as a functional ECO on release 1.5's final
   database, the register compare across modules, the plan's biased patterns and the clean build on this
   machine.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.

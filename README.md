@@ -64,8 +64,9 @@ on release 1.6's) and the flow of both ECO stages are in the tree; `make ci` pas
 - Release 1.6's layout: SO25, a `make final` from an empty build folder on this machine, had not reached the
   functional ECO stages when these records were written (`runs/release_1_6.rst`, section 4).
 - The except list and the goals of `signoff/vertex_grouper.toml` for release 1.6 come from the plan on release
-  1.5's synthesis netlist as a stand-in base (run SP1), not from the stage's own plan on release 1.5's final
-  database.
+  1.4's global-route database as a stand-in base (run SP2), not from the stage's own plan on release 1.5's final
+  database. In that plan two hold buffers of the old read logic fall dead, and the hold of those paths after
+  the ECO has not been timed.
 - The own DRC check on clips of the ECO's 16 windows (`make eco-drc-clips`, run DC1) fails on one new M4.S.5
   marker (parallel run under 44 nm on adjacent M4 tracks) in c20r1, a rule that release 1.4 breaks 62 times in
   the same windows and sign-off's draws do not judge.
