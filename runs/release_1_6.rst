@@ -164,7 +164,7 @@ Release 1.6's layout is not built: its plan on release 1.5's final database, pla
 final stage, own checks (scan shift, four-state, clock report, floorplan check), sign-off, views, release bars
 and DRC windows have not run. Sign-off's except list and goals are SP2's, a plan on a stand-in base. The hold of
 the two paths whose hold buffers the plan removes has not been timed. ``make ci`` (``.ci/run`` in a clean clone
-with an empty home folder) passed at commit 989ea86 in 1,468 s, before the plan's changes of commits 7a763de
-and 595ac2b, which no CI step runs. The bench run ``status_handover`` covers a lone event; hand-overs with a
+with an empty home folder) passed at commit 989ea86 in 1,468 s and at commit 2c0610a in 1,462 s; no CI step
+runs the plan's changes of commits 7a763de and 595ac2b. The bench run ``status_handover`` covers a lone event; hand-overs with a
 second event waiting behind the first are covered by the other runs' reads of ``STATUS`` only where they happen
 to fall.
