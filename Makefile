@@ -506,12 +506,13 @@ ci-model:
 	python3 -m pytest -q model/tests
 
 # Flow script tests that need no design: the ECO's slew report reader, the
-# functional ECO's register compare, and the cone of the sequencer's start
+# functional ECO's register compare and plan, and the cone of the sequencer's start
 # count above its lowest bit, which reaches no port (surviving mutant 98),
 # with its lowest bit as the control
 ci-scripts:
 	$(OPENROAD) flow/tests/eco_slew_report.tcl
 	$(PIN) flow/tests/eco_compare.sh
+	$(PIN) flow/tests/eco_plan.sh
 	$(PIN) flow/tests/mutant_cone.sh event_sequencer start_number 9
 	$(PIN) flow/tests/mutant_cone.sh event_sequencer start_number 0 load_side load_side_free
 
