@@ -23,11 +23,22 @@ PIN      := $(if $(CPU_SET),taskset -c $(CPU_SET))
 OPENROAD := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 PYROAD   := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -python
 STAMP    := flow/scripts/stamp.sh
+
+# The detailed router's result depends on its thread count: from the same
+# global route, its first pass left 27,372 markers on 8 threads and 20,263 on
+# 14 (run SO26). The route and every stage after it therefore run on a count
+# of their own, pinned like the other.
+ROUTE_THREADS  ?= 14
+ROUTE_CPU_SET  ?= $(CPU_SET)
+ROUTE_OPENROAD := env OMP_NUM_THREADS=$(ROUTE_THREADS) $(if $(ROUTE_CPU_SET),taskset -c $(ROUTE_CPU_SET)) \
+                  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTE_PYROAD   := $(ROUTE_OPENROAD) -python
 # A Python with the klayout module, for the GDS clips
 PYTHON_EXE ?= python3
 
 # Wall time and peak memory of each stage's main step
 TIMED = /usr/bin/time -a -o $(BUILD)/stage_times.txt -f "$(@F) on $(NUM_THREADS) threads: %e s, peak %M KB"
+ROUTE_TIMED = /usr/bin/time -a -o $(BUILD)/stage_times.txt -f "$(@F) on $(ROUTE_THREADS) threads: %e s, peak %M KB"
 
 # Settings shared by the stage scripts
 export DESIGN FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACROS
@@ -304,7 +315,7 @@ $(BUILD)/route/inputs.sha: $(CTS_ODB) FORCE
 	  $(ROUTE_SLEW_MARGIN_PCT) $(MAX_WIRE_LENGTH_UM) $(FINAL_HOLD_MARGIN_PS)
 
 $(ROUTE_ODB): $(BUILD)/route/inputs.sha
-	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
+	STAGE_DIR=$(@D) $(ROUTE_TIMED) $(ROUTE_OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
 
 # Repair on the extracted route, then the touched nets routed again
 $(BUILD)/eco/inputs.sha: $(ROUTE_ODB) FORCE
@@ -314,8 +325,8 @@ $(BUILD)/eco/inputs.sha: $(ROUTE_ODB) FORCE
 	  $(ECO_HOLD_BUFFERS) $(ECO_HOLD_SWAPS) $(ECO_SLEW_MARGIN_PCT) $(ECO_SETUP_SWAPS)
 
 $(ECO_ODB): $(BUILD)/eco/inputs.sha
-	EXTRACT_ODB=$(ROUTE_ODB) EXTRACT_SPEF=$(@D)/route.spef $(OPENROAD) -log $(@D)/extract.log flow/scripts/extract.tcl
-	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/eco.log flow/scripts/eco.tcl
+	EXTRACT_ODB=$(ROUTE_ODB) EXTRACT_SPEF=$(@D)/route.spef $(ROUTE_OPENROAD) -log $(@D)/extract.log flow/scripts/extract.tcl
+	STAGE_DIR=$(@D) $(ROUTE_TIMED) $(ROUTE_OPENROAD) -log $(@D)/eco.log flow/scripts/eco.tcl
 
 $(BUILD)/final/inputs.sha: $(ECO_ODB) FORCE
 	@mkdir -p $(@D)
@@ -324,7 +335,7 @@ $(BUILD)/final/inputs.sha: $(ECO_ODB) FORCE
 
 # final.tcl writes final.odb, .def, .v, .spef and streams final.gds
 $(BASE_FINAL_ODB): $(BUILD)/final/inputs.sha
-	STAGE_DIR=$(@D) $(TIMED) $(OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
+	STAGE_DIR=$(@D) $(ROUTE_TIMED) $(ROUTE_OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
 
 # ============================================================================
 # Functional ECOs on the base layout
@@ -379,18 +390,18 @@ $(1)/inputs.sha: $(2) $(4) FORCE
 $(1)/final/final.odb: $(1)/inputs.sha $(1)/compare/changed_registers.txt
 	rm -rf $(1)/route $(1)/eco $(1)/final
 	mkdir -p $(1)/route $(1)/eco $(1)/final
-	$$(PYROAD) flow/scripts/eco_netlist.py $(2) $(1)/base.json
-	$$(PYROAD) flow/scripts/eco_netlist.py $(4) $(1)/new.json
+	$$(ROUTE_PYROAD) flow/scripts/eco_netlist.py $(2) $(1)/base.json
+	$$(ROUTE_PYROAD) flow/scripts/eco_netlist.py $(4) $(1)/new.json
 	ECO_NAME_PREFIX=$(5) ECO_PATTERNS=$(6) ECO_KEEP_PATHS=$(7) $$(PIN) python3 flow/scripts/eco_plan.py $(1)/base.json $(1)/new.json \
 	  $(1)/compare/changed_registers.txt $(1)/plan.json | tee $(1)/plan.log
 	BASE_FINAL_ODB=$(2) PLAN_TCL=$(1)/plan.tcl STAGE_DIR=$(1)/route \
-	  $$(TIMED) $$(OPENROAD) -log $(1)/route/function_eco.log flow/scripts/function_eco.tcl
-	$$(TIMED) $$(PYROAD) flow/scripts/function_eco_route.py $(1)/route/patch.odb \
+	  $$(ROUTE_TIMED) $$(ROUTE_OPENROAD) -log $(1)/route/function_eco.log flow/scripts/function_eco.tcl
+	$$(ROUTE_TIMED) $$(ROUTE_PYROAD) flow/scripts/function_eco_route.py $(1)/route/patch.odb \
 	  $(1)/route/touched_nets.txt $(1)/route 2>&1 | tee $(1)/route/route.log
 	EXTRACT_ODB=$(1)/route/route.odb EXTRACT_SPEF=$(1)/eco/route.spef \
-	  $$(OPENROAD) -log $(1)/eco/extract.log flow/scripts/extract.tcl
-	STAGE_DIR=$(1)/eco $$(TIMED) $$(OPENROAD) -log $(1)/eco/eco.log flow/scripts/eco.tcl
-	STAGE_DIR=$(1)/final $$(TIMED) $$(OPENROAD) -log $(1)/final/final.log flow/scripts/final.tcl
+	  $$(ROUTE_OPENROAD) -log $(1)/eco/extract.log flow/scripts/extract.tcl
+	STAGE_DIR=$(1)/eco $$(ROUTE_TIMED) $$(ROUTE_OPENROAD) -log $(1)/eco/eco.log flow/scripts/eco.tcl
+	STAGE_DIR=$(1)/final $$(ROUTE_TIMED) $$(ROUTE_OPENROAD) -log $(1)/final/final.log flow/scripts/final.tcl
 endef
 
 # Release 1.5, the padding code, on release 1.4; release 1.6, the status

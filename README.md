@@ -112,7 +112,10 @@ those windows against release 1.5, and its area; `make picture` draws the routed
 views` writes the hand-off views into `build/vertex_grouper/views/`, `make check-views` holds them to the
 layout, and `make datasheet RUN=name COMMIT=hash` writes the datasheet's tables. Every stage writes under
 `build/`, is redone when the content of its inputs changes, and adds its wall time to
-`build/vertex_grouper/stage_times.txt`; a build repeats byte for byte at the same `NUM_THREADS`. The flow's
+`build/vertex_grouper/stage_times.txt`. The stages up to the clock tree run on `NUM_THREADS` (8), the route
+and every stage after it on `ROUTE_THREADS` (14), because the detailed router's result depends on its thread
+count; a build repeats byte for byte at the same two counts. Releases 1.4 and 1.5 were built with both at 8
+(`ROUTE_THREADS=8` builds them again from this tree). The flow's
 settings are described where they are set, in the `Makefile`.
 
 ## Tools
