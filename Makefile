@@ -24,10 +24,11 @@ OPENROAD := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 PYROAD   := $(PIN) openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -python
 STAMP    := flow/scripts/stamp.sh
 
-# The detailed router's result depends on its thread count: from the same
-# global route, its first pass left 27,372 markers on 8 threads and 20,263 on
-# 14 (run SO26). The route and every stage after it therefore run on a count
-# of their own, pinned like the other.
+# The route and every stage after it run on a thread count of their own: the
+# detailed route is the longest step and only one fits in memory at a time.
+# On 14 threads (run SO26) the route, base and release 1.5 databases were byte
+# for byte those built on 8, although the router's marker counts between its
+# passes differed (20,263 after the first pass on 14 threads, 27,372 on 8).
 ROUTE_THREADS  ?= 14
 ROUTE_CPU_SET  ?= $(CPU_SET)
 ROUTE_OPENROAD := env OMP_NUM_THREADS=$(ROUTE_THREADS) $(if $(ROUTE_CPU_SET),taskset -c $(ROUTE_CPU_SET)) \

@@ -113,9 +113,9 @@ views` writes the hand-off views into `build/vertex_grouper/views/`, `make check
 layout, and `make datasheet RUN=name COMMIT=hash` writes the datasheet's tables. Every stage writes under
 `build/`, is redone when the content of its inputs changes, and adds its wall time to
 `build/vertex_grouper/stage_times.txt`. The stages up to the clock tree run on `NUM_THREADS` (8), the route
-and every stage after it on `ROUTE_THREADS` (14), because the detailed router's result depends on its thread
-count; a build repeats byte for byte at the same two counts. Releases 1.4 and 1.5 were built with both at 8
-(`ROUTE_THREADS=8` builds them again from this tree). The flow's
+and every stage after it on `ROUTE_THREADS` (14), the detailed route being the longest step. A build repeats
+byte for byte at the same two counts; SO26, with the route on 14 threads, wrote the route, release 1.4 and
+release 1.5 databases byte for byte as the earlier builds on 8 (`runs/release_1_6.rst`, section 4). The flow's
 settings are described where they are set, in the `Makefile`.
 
 ## Tools
