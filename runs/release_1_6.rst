@@ -157,6 +157,58 @@ route took 6,894 s:
 At that pace the base route, its ECO and final stage and the two functional ECO stages do not end within this
 session, so release 1.6 has no layout, no own checks and no sign-off run yet.
 
+4b The Clean Build SO26
+======================
+
+This machine was again new, with no build. SO26 is, in ``/work/main`` at commit 632e066 with an empty build
+folder under ``/var/cache``: ``make cts NUM_THREADS=8 CPU_SET=0-7`` from 08:31 UTC, the syntheses of releases
+1.5 and 1.6 and both register compares beside it on CPUs 11 and 12, then ``make final NUM_THREADS=14
+CPU_SET=0-13`` from 08:57 (the route on 14 threads, which commit f136e16 made the default as
+``ROUTE_THREADS``). Stage times: synthesis 94 s, floorplan 64 s, global placement 255 s, placement 271 s, tree
+822 s, route 11,374 s (detailed route 2 h 31 min, peak 28.0 GB), base ECO 1,038 s, base final stage 335 s,
+release 1.5's stage 146 s patch, 4,715 s route, 398 s ECO, 367 s final.
+
+The detailed router's markers went 20,263, 6,224, 5,954, 192, 5, 3, 3 and 0, where the builds on 8 threads
+gave 27,372, 6,436, 6,118, 204, 5, 3, 3 and 0, yet every database is byte for byte the record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Output of SO26
+     - SHA-256 (first 12 digits)
+     - Equal to
+   * - synthesis, floorplan, global placement, placement, tree, global route
+     - ``810e693ad0d4``, ``cb4887685e0c``, ``b9ae2f902398``, ``ce7fd658a9c4``, ``ef8de3a8e6e1``, ``3ad5a94c61df``
+     - release 1.4's record
+   * - route, base ECO, base final database
+     - ``8af22a6b437d``, ``8539ac0e5246``, ``1ad2782a6011``
+     - release 1.4's record
+   * - release 1.5's GDS, netlist, DEF, SPEF
+     - ``3390ad06e542``, ``2ae91bacc61f``, ``e02abc241359``, ``551aecdc369d``
+     - release 1.5's record (SO24)
+   * - syntheses of releases 1.5 and 1.6
+     - ``e15dbc0b1615``, ``8bc23f329e39``
+     - \-
+
+Release 1.6's stage then planned on release 1.5's final database (``status_eco/plan.log``)::
+
+  eco_plan: 2 registers, 14 cells to add, 11 dead cells, 25 base nets used
+
+the figures of the stand-in plan SP2, and stopped in ``function_eco.tcl`` at its detailed placement of the
+new cells::
+
+  [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+  [INFO DPL-0035]  registers/eco_status_11
+  [INFO DPL-0035]  registers/eco_status_5
+  [INFO DPL-0035]  registers/eco_status_10
+  [INFO DPL-0035]  registers/eco_status_4
+  [ERROR DPL-0036] Detailed placement failed.
+
+Ten of the 14 cells found a site; four found none with every other cell locked. The cause has not been
+looked into: the dead cells' sites are not yet freed before the placement, or the fill beside the targets is
+not taken out far enough, are candidates, not findings. Release 1.6 has no layout yet.
+
 5 Not Checked
 =============
 

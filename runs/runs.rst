@@ -969,6 +969,16 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
      - \-
+   * - SO26
+     - 632e066
+     - 192
+     - clean build, tree on 8 threads, route on 14: every database to release 1.5's final byte for byte the records (route 11,374 s); release 1.6's plan 14 cells, 11 dead, 25 base nets; its placement of the new cells failed (DPL-0036, 4 of 14 cells)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 2 Records
 =========
@@ -1006,7 +1016,7 @@ The records below give the causes, fixes and figures of the runs that decided so
   hold swaps, the clean build of release 1.4, its views and files.
 - ``release_1_5.rst``: B3, SO22, FE1 to FE15, SO23 and SO24, the padding code as a functional ECO on release
   1.4's final database, the stage's route, release 1.4 built again, and the clean build of release 1.5.
-- ``release_1_6.rst``: B4, SP1, SP2 and SO25, the STATUS cover as a functional ECO on release 1.5's final
+- ``release_1_6.rst``: B4, SP1, SP2, SO25 and SO26, the STATUS cover as a functional ECO on release 1.5's final
   database, the register compare across modules, the plan's biased patterns and the clean build on this
   machine.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.

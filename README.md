@@ -61,8 +61,9 @@ on release 1.6's) and the flow of both ECO stages are in the tree; `make ci` pas
 
 ## Open
 
-- Release 1.6's layout: SO25, a `make final` from an empty build folder on this machine, had not reached the
-  functional ECO stages when these records were written (`runs/release_1_6.rst`, section 4).
+- Release 1.6's layout: SO26, a clean build, rebuilt releases 1.4 and 1.5 byte for byte; release 1.6's stage
+  then stopped at the detailed placement of its 14 new cells (DPL-0036: 4 cells found no site), whose cause is
+  not yet looked into (`runs/release_1_6.rst`, section 4b).
 - The except list and the goals of `signoff/vertex_grouper.toml` for release 1.6 come from the plan on release
   1.4's global-route database as a stand-in base (run SP2), not from the stage's own plan on release 1.5's final
   database. In that plan two hold buffers of the old read logic fall dead, and the hold of those paths after
