@@ -166,6 +166,130 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Boxes of exclusive regions, the label file's. New cells belong to no
+# group, so these are closed to them.
+proc closed_boxes {} {
+  set boxes {}
+  foreach region [$::block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+      foreach box [$region getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc in_boxes {boxes x0 y0 x1 y1} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A new cell that the placer could not place: left where it was put, and
+# there off the site grid, over another cell or in a closed region
+proc unplaced_cell {inst x y boxes} {
+  lassign [$inst getLocation] cell_x cell_y
+  if {$cell_x != $x || $cell_y != $y} {
+    return 0
+  }
+  set box [$inst getBBox]
+  if {[in_boxes $boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    return 1
+  }
+  set on_grid 0
+  foreach row [$::block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set site_width [[$row getSite] getWidth]
+    if {$row_y == $y && $x >= $row_x && ($x - $row_x) % $site_width == 0} {
+      set on_grid 1
+      break
+    }
+  }
+  if {!$on_grid} {
+    return 1
+  }
+  foreach other [$::block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax] &&
+        [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Runs of fill and decaps that abut in a row and lie outside closed regions,
+# in row and x order: row bottom, left edge, right edge, cells
+proc fill_runs {boxes} {
+  set rows [dict create]
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match {FILLER*} $master] && ![string match {DECAP*} $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[in_boxes $boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      continue
+    }
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set runs {}
+  foreach y [lsort -integer [dict keys $rows]] {
+    set run {}
+    foreach cell [lsort -integer -index 0 [dict get $rows $y]] {
+      lassign $cell x0 x1 inst
+      if {[llength $run] && [lindex $run 2] == $x0} {
+        lset run 2 $x1
+        lset run 3 [concat [lindex $run 3] [list $inst]]
+      } else {
+        if {[llength $run]} {
+          lappend runs $run
+        }
+        set run [list $y $x0 $x1 [list $inst]]
+      }
+    }
+    if {[llength $run]} {
+      lappend runs $run
+    }
+  }
+  return $runs
+}
+
+# The point nearest (x, y) at which a cell of the given size lies outside
+# every closed box and inside the core
+proc outside_boxes {boxes x y width height} {
+  set core [$::block getCoreArea]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x + $width > $bx0 && $x < $bx1 && $y + $height > $by0 && $y < $by1} {
+      set moves {}
+      foreach {distance move_x move_y} [list \
+          [expr {$x - ($bx0 - $width)}] [expr {$bx0 - $width}] $y \
+          [expr {$bx1 - $x}] $bx1 $y \
+          [expr {$y - ($by0 - $height)}] $x [expr {$by0 - $height}] \
+          [expr {$by1 - $y}] $x $by1] {
+        if {$move_x >= [$core xMin] && $move_x + $width <= [$core xMax] &&
+            $move_y >= [$core yMin] && $move_y + $height <= [$core yMax]} {
+          lappend moves [list $distance $move_x $move_y]
+        }
+      }
+      if {![llength $moves]} {
+        error "function_eco: no place in the core outside the box $box"
+      }
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -178,7 +302,67 @@ foreach inst $added {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-detailed_placement
+# Where a target lies in the label file's exclusive region, or in a stretch
+# with no fill near it, the placer may find no free site within its reach,
+# and it leaves the cell where it was put. Each such cell then goes to the
+# nearest run of fill outside closed regions that holds it and a site either
+# side of it, and that run's fill there is taken out. A patch whose cells
+# all fit keeps the first result.
+if {[catch {detailed_placement} message]} {
+  set boxes [closed_boxes]
+  set unplaced {}
+  foreach inst $added {
+    lassign [dict get $target [$inst getName]] x y
+    if {[unplaced_cell $inst $x $y $boxes]} {
+      lappend unplaced $inst
+    }
+  }
+  if {![llength $unplaced]} {
+    error "function_eco: detailed placement failed ($message), yet every new cell has left its target"
+  }
+  puts $log "detailed placement at the targets: $message; [llength $unplaced] cells not placed"
+  set runs [fill_runs $boxes]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst $unplaced {
+    lassign [dict get $target [$inst getName]] x y
+    set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+    lassign [outside_boxes $boxes $x $y [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]] x y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach run $runs {
+      lassign $run run_y run_x0 run_x1
+      if {$run_x1 - $run_x0 >= $width} {
+        set distance [expr {abs($run_y - $y) + max(0, $run_x0 - $x, $x + $width - $run_x1)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "function_eco: no run of fill holds [$inst getName]"
+    }
+    lassign [lindex $runs $best] run_y run_x0 run_x1 run_cells
+    set runs [lreplace $runs $best $best]
+    set slot_x [expr {min(max($x, $run_x0 + $site_width), $run_x1 - $width + $site_width)}]
+    set slot_x [expr {$run_x0 + (($slot_x - $run_x0) / $site_width) * $site_width}]
+    foreach cell $run_cells {
+      set box [$cell getBBox]
+      if {[$box xMax] > $slot_x - $site_width && [$box xMin] < $slot_x + $width} {
+        puts $log "fill removed [$cell getName] [[$cell getMaster] getName]"
+        set locked [lsearch -all -inline -not -exact $locked $cell]
+        odb::dbInst_destroy $cell
+        incr fill_removed
+      }
+    }
+    $inst setLocation $slot_x $run_y
+    puts $log [format "no site near the target of %s; put in the run of fill at %.3f %.3f um" \
+      [$inst getName] [expr {$slot_x / double($dbu)}] [expr {$run_y / double($dbu)}]]
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
