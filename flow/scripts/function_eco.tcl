@@ -363,6 +363,154 @@ if {[catch {detailed_placement} message]} {
   }
   detailed_placement
 }
+# With ECO_CLEAR_PINS at 1, no wire of the base on M2 may cross a new cell's
+# pins. The route holds every wire of the base, so a cell whose input pins
+# lie under the base's M2 wires may have no way out: release 1.6's OA211 of
+# the STATUS read path, placed beside the status registers under two M2
+# wires that crossed its four inputs' rows, beside M3 wires over its pin
+# columns, kept one short after 19 of the router's iterations. Such a cell
+# goes to the nearest slot, in a run of fill outside closed regions, whose
+# pins no M2 wire of the base crosses.
+if {$::env(ECO_CLEAR_PINS)} {
+  set boxes [closed_boxes]
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+  # The base's M2 wires, by row; wires of the new cells' nets are rerouted
+  set own [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set own [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set m2_rows [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $own [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [$shape getTechLayer] ne $m2} {
+          continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set row [expr {[$shape yMin] / $row_height}]} {$row <= [$shape yMax] / $row_height} {incr row} {
+          dict lappend m2_rows $row $box
+        }
+      }
+    }
+  }
+
+  # Box of a cell's signal pins where it stands, and whether an M2 wire of
+  # the base crosses it
+  proc pin_box {inst} {
+    set result {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {![llength $result]} {
+        set result [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $result x0 y0 x1 y1
+        set result [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    }
+    return $result
+  }
+  proc m2_crosses {m2_rows row_height box} {
+    lassign $box x0 y0 x1 y1
+    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+      if {![dict exists $m2_rows $row]} {
+        continue
+      }
+      foreach wire [dict get $m2_rows $row] {
+        lassign $wire wx0 wy0 wx1 wy1
+        if {$wx1 > $x0 && $wx0 < $x1 && $wy1 > $y0 && $wy0 < $y1} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    dict set row_orient $row_y [$row getOrient]
+  }
+  set runs [fill_runs $boxes]
+  set moved 0
+  foreach inst $added {
+    if {![m2_crosses $m2_rows $row_height [pin_box $inst]]} {
+      continue
+    }
+    lassign [$inst getLocation] from_x from_y
+    set from_orient [$inst getOrient]
+    lassign [dict get $target [$inst getName]] x y
+    lassign [outside_boxes $boxes $x $y [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]] x y
+    set width [expr {[[$inst getMaster] getWidth] + 2 * $site_width}]
+
+    # Slots in runs that hold the cell and a site either side, nearest first
+    set slots {}
+    set index 0
+    foreach run $runs {
+      lassign $run run_y run_x0 run_x1
+      for {set slot_x [expr {$run_x0 + $site_width}]} {$slot_x + $width - $site_width <= $run_x1} {incr slot_x $site_width} {
+        lappend slots [list [expr {abs($run_y - $y) + abs($slot_x - $x)}] $slot_x $run_y $index]
+      }
+      incr index
+    }
+    set found 0
+    foreach slot [lsort -integer -index 0 $slots] {
+      lassign $slot distance slot_x slot_y index
+      $inst setOrient [dict get $row_orient $slot_y]
+      $inst setLocation $slot_x $slot_y
+      if {![m2_crosses $m2_rows $row_height [pin_box $inst]]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "function_eco: no slot in a run of fill leaves the pins of [$inst getName] clear of M2"
+    }
+    lassign [lindex $runs $index] run_y run_x0 run_x1 run_cells
+    set runs [lreplace $runs $index $index]
+    foreach cell $run_cells {
+      set box [$cell getBBox]
+      if {[$box xMax] > $slot_x - $site_width && [$box xMin] < $slot_x + $width - $site_width} {
+        puts $log "fill removed [$cell getName] [[$cell getMaster] getName]"
+        set locked [lsearch -all -inline -not -exact $locked $cell]
+        odb::dbInst_destroy $cell
+        incr fill_removed
+      }
+    }
+    puts $log [format "pins of %s under an M2 wire of the base at %.3f %.3f um; put at %.3f %.3f um" \
+      [$inst getName] [expr {$from_x / double($dbu)}] [expr {$from_y / double($dbu)}] \
+      [expr {$slot_x / double($dbu)}] [expr {$slot_y / double($dbu)}]]
+    incr moved
+  }
+  if {$moved} {
+    detailed_placement
+    foreach inst $added {
+      if {[m2_crosses $m2_rows $row_height [pin_box $inst]]} {
+        error "function_eco: after the placer, an M2 wire of the base crosses the pins of [$inst getName]"
+      }
+    }
+  }
+  puts $log "$moved cells moved clear of the base's M2 wires"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
