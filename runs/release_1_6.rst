@@ -158,7 +158,7 @@ At that pace the base route, its ECO and final stage and the two functional ECO 
 session, so release 1.6 has no layout, no own checks and no sign-off run yet.
 
 4b The Clean Build SO26
-======================
+=======================
 
 This machine was again new, with no build. SO26 is, in ``/work/main`` at commit 632e066 with an empty build
 folder under ``/var/cache``: ``make cts NUM_THREADS=8 CPU_SET=0-7`` from 08:31 UTC, the syntheses of releases
@@ -205,9 +205,55 @@ new cells::
   [INFO DPL-0035]  registers/eco_status_4
   [ERROR DPL-0036] Detailed placement failed.
 
-Ten of the 14 cells found a site; four found none with every other cell locked. The cause has not been
-looked into: the dead cells' sites are not yet freed before the placement, or the fill beside the targets is
-not taken out far enough, are candidates, not findings. Release 1.6 has no layout yet.
+Ten of the 14 cells found a site; four found none with every other cell locked. Section 4c gives the cause.
+
+4c Placement of the New Cells (FS1 to FS3, SO27)
+================================================
+
+**Cause.** Each new cell's target is the mean place of the cells on its nets. The read path of ``STATUS``
+bits 1 and 2 runs from the sequencer (x about 187 um) to the status registers (x about 17 um), so the targets
+of four cells between them fell at x 52 to 92 um, inside the label file's region (x 25.22 to 93.31 um over the
+full core height), which is exclusive to the label file's cells. The placer's reach of 500 sites and 100 rows
+(27 um each way) ends inside that region, and every site outside it within reach holds locked fill. Run FS1
+printed each target and the cells under it on release 1.5's final database of SO26: the four targets lie at
+(53.4, 25.3), (91.8, 16.7), (52.0, 33.6) and (87.3, 33.3) um.
+
+**First change (commit 2cd0758).** When the placer fails, each new cell that it left at its target (off the
+site grid, over another cell or in a closed region) goes to the nearest run of abutting fill, outside closed
+regions, that holds it and a site on either side, and that fill is taken out; the placer then runs again. A
+patch whose cells all fit takes the same steps as before. In FS1 the four cells went to the regions' edges,
+3.6 to 30.2 um from their targets, and the placement check passed.
+
+**Route of FS2.** FS2 is release 1.6's stage at commit 2cd0758 in a second checkout, on a copy of SO26's
+build (8 threads, CPUs 0 to 7), with the stamp of release 1.5's stage renewed by hand, since SO27 (below)
+rebuilt that stage. Its first route pass went from 130 router violations to 1 at iteration 4 and then held 1
+to 4 through iteration 19, the later ones on one tile at a time; it was stopped there after 80 minutes. The
+router's reports at iterations 4 and 16 name one short on M2 each time::
+
+  violation type: Short
+        srcs: net:registers/_0662_ net:registers/net18633
+        bbox = (16.6990, 33.3180) - (16.7630, 33.3360) on Layer M2
+
+``registers/net18633`` is input A1 of ``registers/eco_status_1`` (OA211x2), which the placer had put at
+(16.578, 33.210) um beside the status registers. The wires of the base over it, read from the patched
+database: ``_0662_`` on M2 across the rows of all four inputs (x 16.560 to 17.262 um), ``_0660_`` on M2 over
+the next track up to the edge of A1, and M3 wires of ``_0660_``, ``_0096_``, ``_0370_``, ``_0663_`` and
+``_0662_`` over the pin columns. The route holds every wire of the base, so A1 had no way out.
+
+**Second change (commit 2573532).** With ``ECO_CLEAR_PINS`` at 1 (release 1.6's stage only), a new cell whose
+signal pins an M2 wire of the base crosses goes to the nearest slot, in a run of fill outside closed regions,
+that no such wire crosses, and the placer and that check run again. Simple counts of M2 and M3 use over the
+pins did not set eco_status_1 apart: release 1.5's cells, which routed, reached the same figures (M2 up to
+2.5 track lengths, M3 up to 58% of the columns), so the rule asks for no crossing wire at all. In FS3 (the
+placement alone, on the same database) 13 of the 14 cells moved, each 1.5 to 5.4 um (x plus y) from where the
+placer had put it (the message of commit 2573532 gives 1.1 to 3.9 um, which is wrong); the largest distance from a target is 33.0 um (``eco_status_4``, placed at the label region's west
+edge). Release 1.5's stage passes 0 and keeps its steps.
+
+**SO27.** In ``/work/main``, on SO26's build, ``make build/vertex_grouper/function_eco/final/final.odb
+NUM_THREADS=7 ROUTE_THREADS=7 CPU_SET=8-14`` at commit 2cd0758 rebuilt release 1.5's stage, whose stamp the
+first change renewed: final database ``a7439b8a8dd3``, GDS ``3390ad06e542``, netlist ``2ae91bacc61f``, DEF
+``e02abc241359`` and SPEF ``551aecdc369d``, byte for byte SO24's. Its route took 4,665 s on 7 threads against
+4,715 s on 14 in SO26: the patch's route works one small area at a time and gains little from threads.
 
 5 Not Checked
 =============

@@ -979,6 +979,46 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
      - \-
+   * - FS1
+     - 2cd0758
+     - 192
+     - release 1.6's placement on SO26's release 1.5 database: the four failing targets lie in the label file's exclusive region; with the fallback to runs of fill, all 14 cells placed, placement check passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - FS2
+     - 2cd0758
+     - 192
+     - release 1.6's stage on a copy of SO26's build: route pass 1 held one M2 short at eco_status_1's input A1 (under base M2 and M3 wires) from iteration 4 to 19; stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - FS3
+     - 2573532
+     - 192
+     - placement with the new cells' pins clear of the base's M2 wires: 13 of 14 cells moved 1.5 to 5.4 um, placement check passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - SO27
+     - 2cd0758
+     - 192
+     - release 1.5's stage rebuilt on SO26's build (7 threads): final database, GDS, netlist, DEF, SPEF byte for byte SO24's; ECO route 4,665 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 2 Records
 =========
@@ -1016,7 +1056,8 @@ The records below give the causes, fixes and figures of the runs that decided so
   hold swaps, the clean build of release 1.4, its views and files.
 - ``release_1_5.rst``: B3, SO22, FE1 to FE15, SO23 and SO24, the padding code as a functional ECO on release
   1.4's final database, the stage's route, release 1.4 built again, and the clean build of release 1.5.
-- ``release_1_6.rst``: B4, SP1, SP2, SO25 and SO26, the STATUS cover as a functional ECO on release 1.5's final
-  database, the register compare across modules, the plan's biased patterns and the clean build on this
-  machine.
+- ``release_1_6.rst``: B4, SP1, SP2, SO25, SO26, FS1 to FS3 and SO27, the STATUS cover as a functional ECO on
+  release 1.5's final database, the register compare across modules, the plan's biased patterns, the clean
+  build on this machine, and the new cells' placement outside the label region and clear of the base's M2
+  wires.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.
