@@ -374,8 +374,9 @@ FUNCTION_ECO_VARS    := $(BACKEND_VARS) $(ROUTE_ITERATIONS) $(ECO_SETUP_MARGIN_P
 # One functional ECO stage: folder, base final database, base synthesis, new
 # synthesis, name prefix of the new cells, the plan's simulation patterns
 # (uniform, or biased for a change behind a register address), 1 to take the
-# base nets that the old logic read first, so its hold buffers stay, and 1 to
-# keep the new cells' pins clear of the base's M2 wires
+# base nets that the old logic read first, so its hold buffers stay, 1 to
+# keep the new cells' pins clear of the base's M2 wires, and the tile size of
+# the route's checks in um (0: one box over all the touched nets' guides)
 define function_eco
 $(1)/compare/inputs.sha: $(3) $(4) FORCE
 	@mkdir -p $$(@D)
@@ -387,7 +388,7 @@ $(1)/compare/changed_registers.txt: $(1)/compare/inputs.sha
 
 $(1)/inputs.sha: $(2) $(4) FORCE
 	@mkdir -p $$(@D)
-	@$$(STAMP) $$@ $(2) $(3) $(4) $$(FUNCTION_ECO_SCRIPTS) -- $$(FUNCTION_ECO_VARS) $(5) $(6) $(7) $(8)
+	@$$(STAMP) $$@ $(2) $(3) $(4) $$(FUNCTION_ECO_SCRIPTS) -- $$(FUNCTION_ECO_VARS) $(5) $(6) $(7) $(8) $(9)
 
 $(1)/final/final.odb: $(1)/inputs.sha $(1)/compare/changed_registers.txt
 	rm -rf $(1)/route $(1)/eco $(1)/final
@@ -398,7 +399,7 @@ $(1)/final/final.odb: $(1)/inputs.sha $(1)/compare/changed_registers.txt
 	  $(1)/compare/changed_registers.txt $(1)/plan.json | tee $(1)/plan.log
 	BASE_FINAL_ODB=$(2) PLAN_TCL=$(1)/plan.tcl STAGE_DIR=$(1)/route ECO_CLEAR_PINS=$(8) \
 	  $$(ROUTE_TIMED) $$(ROUTE_OPENROAD) -log $(1)/route/function_eco.log flow/scripts/function_eco.tcl
-	$$(ROUTE_TIMED) $$(ROUTE_PYROAD) flow/scripts/function_eco_route.py $(1)/route/patch.odb \
+	ECO_CHECK_TILE_UM=$(9) $$(ROUTE_TIMED) $$(ROUTE_PYROAD) flow/scripts/function_eco_route.py $(1)/route/patch.odb \
 	  $(1)/route/touched_nets.txt $(1)/route 2>&1 | tee $(1)/route/route.log
 	EXTRACT_ODB=$(1)/route/route.odb EXTRACT_SPEF=$(1)/eco/route.spef \
 	  $$(ROUTE_OPENROAD) -log $(1)/eco/extract.log flow/scripts/extract.tcl
@@ -409,9 +410,10 @@ endef
 # Release 1.5, the padding code, on release 1.4; release 1.6, the status
 # cover of events between stages, on release 1.5. The status registers change
 # only on a read of STATUS, which uniform patterns reach once in 65,536.
-# Release 1.5's stage, built before the pin clearance, keeps its placement.
-$(eval $(call function_eco,$(FUNCTION_ECO_DIR),$(BASE_FINAL_ODB),$(SYNTH_V),$(RESYNTH_V),eco_padding,uniform,0,0))
-$(eval $(call function_eco,$(STATUS_ECO_DIR),$(PADDING_ODB),$(RESYNTH_V),$(STATUS_SYNTH_V),eco_status,biased,1,1))
+# Release 1.5's stage, built before the pin clearance and the tiled checks,
+# keeps its steps.
+$(eval $(call function_eco,$(FUNCTION_ECO_DIR),$(BASE_FINAL_ODB),$(SYNTH_V),$(RESYNTH_V),eco_padding,uniform,0,0,0))
+$(eval $(call function_eco,$(STATUS_ECO_DIR),$(PADDING_ODB),$(RESYNTH_V),$(STATUS_SYNTH_V),eco_status,biased,1,1,10))
 
 # ============================================================================
 # Own checks on the final layout

@@ -104,23 +104,44 @@ def shapes(wire):
 # Markers of the router's checker
 # ============================================================================
 
-# The touched nets' guides and a margin bound the area that is checked
-boxes = [guide.getBox() for name in touched if block.findNet(name) is not None
+# The touched nets' guides and a margin bound the area that is checked. With
+# ECO_CHECK_TILE_UM at 0 that is one box; otherwise it is the tiles of that
+# size which a guide and its margin reach, joined along each row of tiles.
+# Release 1.6's nets run across most of the die, and the checker over their
+# one box grew past 45 GB on this machine, where 48 GB are free.
+boxes = [guide.getBox() for name in sorted(touched) if block.findNet(name) is not None
          for guide in block.findNet(name).getGuides()]
 if not boxes:
     sys.exit("function_eco_route: the touched nets have no guides")
-area = (min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
-        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
+tile = int(float(os.environ["ECO_CHECK_TILE_UM"]) * block.getDbUnitsPerMicron())
+if tile == 0:
+    areas = [(min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+              max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)]
+else:
+    tiles = set()
+    for box in boxes:
+        for row in range(max(0, box.yMin() - margin) // tile, (box.yMax() + margin) // tile + 1):
+            for column in range(max(0, box.xMin() - margin) // tile, (box.xMax() + margin) // tile + 1):
+                tiles.add((row, column))
+    areas = []
+    for row, column in sorted(tiles):
+        if areas and areas[-1][1] == row * tile and areas[-1][2] == column * tile:
+            areas[-1] = (areas[-1][0], row * tile, (column + 1) * tile, (row + 1) * tile)
+        else:
+            areas.append((column * tile, row * tile, (column + 1) * tile, (row + 1) * tile))
 
 
 def markers(label):
     """Markers as (type, nets, box), from drt::check_drc over the area."""
-    report = os.path.join(stage, f"check_{label}.rpt")
-    design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, area))}}} -output_file {report}")
-    if not os.path.exists(report):
-        sys.exit(f"function_eco_route: the checker wrote no report ({report})")
     found = set()
-    for entry in open(report).read().split("violation type: ")[1:]:
+    text = ""
+    for index, area in enumerate(areas):
+        report = os.path.join(stage, f"check_{label}.rpt" if len(areas) == 1 else f"check_{label}_{index}.rpt")
+        design.evalTclString(f"drt::check_drc -box {{{' '.join(map(str, area))}}} -output_file {report}")
+        if not os.path.exists(report):
+            sys.exit(f"function_eco_route: the checker wrote no report ({report})")
+        text += open(report).read()
+    for entry in text.split("violation type: ")[1:]:
         kind = entry.split("\n", 1)[0].strip()
         sources = re.search(r"srcs: (.*)", entry)
         box = re.search(r"bbox = (.*) on Layer (\S+)", entry)
@@ -149,7 +170,8 @@ if mode == "check":
     found = markers(label)
     if label == "base":
         write_markers("markers_base.txt", found)
-        print(f"function_eco_route: check base, {len(found)} markers of the base in the touched nets' area")
+        print(f"function_eco_route: check base, {len(found)} markers of the base in the touched nets' area"
+              f" ({len(areas)} boxes)")
     else:
         new = found - read_markers("markers_base.txt")
         write_markers(f"markers_{label}.txt", new)
