@@ -207,8 +207,8 @@ new cells::
 
 Ten of the 14 cells found a site; four found none with every other cell locked. Section 4c gives the cause.
 
-4c Placement of the New Cells (FS1 to FS3, SO27)
-================================================
+4c Placement, Route and Checks of the New Cells (FS1 to FS4, SO27, SO28)
+========================================================================
 
 **Cause.** Each new cell's target is the mean place of the cells on its nets. The read path of ``STATUS``
 bits 1 and 2 runs from the sequencer (x about 187 um) to the status registers (x about 17 um), so the targets
@@ -255,14 +255,39 @@ first change renewed: final database ``a7439b8a8dd3``, GDS ``3390ad06e542``, net
 ``e02abc241359`` and SPEF ``551aecdc369d``, byte for byte SO24's. Its route took 4,665 s on 7 threads against
 4,715 s on 14 in SO26: the patch's route works one small area at a time and gains little from threads.
 
+**Third change (commit 2c401d1).** Release 1.6's stage at commit 2573532 (in the second checkout, 8 threads)
+placed the cells as in FS3, and its route's first check of the base was killed for memory at 45 GB, with
+release 1.5's stage running beside it; run again alone on 4 threads, the check grew steadily to 48.5 GB in
+17 minutes and was stopped. The checker ran over one box around all the touched nets' guides, which for
+release 1.6 spans x 13 to 188 um over most of the core's height. With ``ECO_CHECK_TILE_UM`` at 10 (release
+1.6's stage only) each check runs over the 10 um tiles that a guide and its 2 um margin reach, joined along
+each row of tiles, one box after the other in one session. A trial of three boxes of 400 to 600 um2 on the
+patched database took 56 to 108 s each and 5.8 GB at most.
+
+**FS4.** Release 1.6's stage at commit 2c401d1, in the second checkout on the copy of SO26's build (stamp of
+release 1.5's stage renewed by hand, as in FS2), ``make final NUM_THREADS=8 ROUTE_THREADS=8 CPU_SET=0-7``
+from 18:36 UTC. The placement was FS3's. The check of the base ran over 10 boxes in 18 minutes, 12.5 GB at
+most, and found 549 markers of the base. Route pass 1 (39 nets) went from 126 router violations to 0 at
+iteration 3 in 37 minutes; its check found 6 corner-spacing markers on M3 that the base did not have, between
+five of the ECO's nets (``eco_status_net_1``, ``eco_status_net_11``, ``load_done``, ``_0401_``, ``_0444_``) and
+base nets beside them, as release 1.5's route did (FE11). Pass 2 reroutes those 5 nets with the 6 base nets
+held fixed; it was running when this record was written, so release 1.6 has no routed database, timing ECO,
+own checks or sign-off yet.
+
+**SO28.** ``make build/vertex_grouper/function_eco/final/final.odb NUM_THREADS=7 ROUTE_THREADS=7
+CPU_SET=8-14`` in ``/work/main`` at commit 2c401d1 rebuilt release 1.5's stage again (the two later changes
+renewed its stamp): final database ``a7439b8a8dd3``, GDS ``3390ad06e542``, netlist ``2ae91bacc61f``, DEF
+``e02abc241359``, SPEF ``551aecdc369d``, byte for byte SO24's; route 4,222 s.
+
 5 Not Checked
 =============
 
-Release 1.6's layout is not built: its plan on release 1.5's final database, placement, route, timing ECO,
-final stage, own checks (scan shift, four-state, clock report, floorplan check), sign-off, views, release bars
-and DRC windows have not run. Sign-off's except list and goals are SP2's, a plan on a stand-in base. The hold of
-the two paths whose hold buffers the plan removes has not been timed. ``make ci`` (``.ci/run`` in a clean clone
-with an empty home folder) passed at commit 989ea86 in 1,468 s and at commit 2c0610a in 1,462 s; no CI step
-runs the plan's changes of commits 7a763de and 595ac2b. The bench run ``status_handover`` covers a lone event; hand-overs with a
-second event waiting behind the first are covered by the other runs' reads of ``STATUS`` only where they happen
-to fall.
+Release 1.6's layout is not complete: its route (run FS4) had not ended, and its timing ECO, final stage, own
+checks (scan shift, four-state, clock report, floorplan check), sign-off, views, release bars and DRC windows
+have not run. Sign-off's except list and goals are SP2's; the stage's own plan on release 1.5's final database
+gave the same figures (14 cells, 11 dead cells, 25 base nets). The hold of the two paths whose hold buffers the
+plan removes has not been timed. The pin clearance of commit 2573532 and the tiled checks of commit 2c401d1
+have no test of their own; FS3 and FS4 are their only runs. ``make ci`` (``.ci/run`` in a clean clone with an
+empty home folder, CPUs 8 to 14) passed at commit 11c97a4 in 957 s. The bench run ``status_handover`` covers a
+lone event; hand-overs with a second event waiting behind the first are covered by the other runs' reads of
+``STATUS`` only where they happen to fall.

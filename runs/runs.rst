@@ -1019,6 +1019,26 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
      - \-
+   * - FS4
+     - 2c401d1
+     - 192
+     - release 1.6's stage on a copy of SO26's build: checks in 10 um tiles (12.5 GB at most); route pass 1 clean for the router at iteration 3, 6 new corner-spacing markers; pass 2 running when recorded
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - SO28
+     - 2c401d1
+     - 192
+     - release 1.5's stage rebuilt again (7 threads): final database, GDS, netlist, DEF, SPEF byte for byte SO24's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 2 Records
 =========
@@ -1056,8 +1076,8 @@ The records below give the causes, fixes and figures of the runs that decided so
   hold swaps, the clean build of release 1.4, its views and files.
 - ``release_1_5.rst``: B3, SO22, FE1 to FE15, SO23 and SO24, the padding code as a functional ECO on release
   1.4's final database, the stage's route, release 1.4 built again, and the clean build of release 1.5.
-- ``release_1_6.rst``: B4, SP1, SP2, SO25, SO26, FS1 to FS3 and SO27, the STATUS cover as a functional ECO on
+- ``release_1_6.rst``: B4, SP1, SP2, SO25, SO26, FS1 to FS4, SO27 and SO28, the STATUS cover as a functional ECO on
   release 1.5's final database, the register compare across modules, the plan's biased patterns, the clean
-  build on this machine, and the new cells' placement outside the label region and clear of the base's M2
-  wires.
+  build on this machine, the new cells' placement outside the label region and clear of the base's M2
+  wires, and the route's checks in tiles.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.

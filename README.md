@@ -61,13 +61,18 @@ on release 1.6's) and the flow of both ECO stages are in the tree; `make ci` pas
 
 ## Open
 
-- Release 1.6's layout: SO26, a clean build, rebuilt releases 1.4 and 1.5 byte for byte; release 1.6's stage
-  then stopped at the detailed placement of its 14 new cells (DPL-0036: 4 cells found no site), whose cause is
-  not yet looked into (`runs/release_1_6.rst`, section 4b).
+- Release 1.6's layout. SO26's failure to place four new cells came from targets inside the label file's
+  exclusive region; the route then held a short where the base's M2 and M3 wires walled in a new cell's pin,
+  and the route's check over one box of the whole patch ran out of memory. The stage now moves such cells to
+  runs of fill outside the region, keeps new cells' pins clear of the base's M2 wires and checks in 10 um tiles
+  (commits 2cd0758, 2573532, 2c401d1; `runs/release_1_6.rst`, section 4c). Its route, timing ECO, own checks,
+  sign-off, views, release bars and DRC windows have not yet completed (run FS4).
 - The except list and the goals of `signoff/vertex_grouper.toml` for release 1.6 come from the plan on release
-  1.4's global-route database as a stand-in base (run SP2), not from the stage's own plan on release 1.5's final
-  database. In that plan two hold buffers of the old read logic fall dead, and the hold of those paths after
-  the ECO has not been timed.
+  1.4's global-route database as a stand-in base (run SP2); the stage's own plan on release 1.5's final
+  database gave the same figures (SO26, FS4). In that plan two hold buffers of the old read logic fall dead,
+  and the hold of those paths after the ECO has not been timed.
+- The pin clearance and the tiled route checks of release 1.6's stage have no test of their own; runs FS3 and
+  FS4 are their only use.
 - The own DRC check on clips of the ECO's 16 windows (`make eco-drc-clips`, run DC1) fails on one new M4.S.5
   marker (parallel run under 44 nm on adjacent M4 tracks) in c20r1, a rule that release 1.4 breaks 62 times in
   the same windows and sign-off's draws do not judge.
