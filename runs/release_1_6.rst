@@ -288,6 +288,6 @@ have not run. Sign-off's except list and goals are SP2's; the stage's own plan o
 gave the same figures (14 cells, 11 dead cells, 25 base nets). The hold of the two paths whose hold buffers the
 plan removes has not been timed. The pin clearance of commit 2573532 and the tiled checks of commit 2c401d1
 have no test of their own; FS3 and FS4 are their only runs. ``make ci`` (``.ci/run`` in a clean clone with an
-empty home folder, CPUs 8 to 14) passed at commit 11c97a4 in 957 s. The bench run ``status_handover`` covers a
+empty home folder, CPUs 8 to 14) passed at commit 11c97a4 in 957 s and at commit 70a9113 in 1,406 s. The bench run ``status_handover`` covers a
 lone event; hand-overs with a second event waiting behind the first are covered by the other runs' reads of
 ``STATUS`` only where they happen to fall.
