@@ -270,9 +270,33 @@ from 18:36 UTC. The placement was FS3's. The check of the base ran over 10 boxes
 most, and found 549 markers of the base. Route pass 1 (39 nets) went from 126 router violations to 0 at
 iteration 3 in 37 minutes; its check found 6 corner-spacing markers on M3 that the base did not have, between
 five of the ECO's nets (``eco_status_net_1``, ``eco_status_net_11``, ``load_done``, ``_0401_``, ``_0444_``) and
-base nets beside them, as release 1.5's route did (FE11). Pass 2 reroutes those 5 nets with the 6 base nets
-held fixed; it was running when this record was written, so release 1.6 has no routed database, timing ECO,
-own checks or sign-off yet.
+base nets beside them, as release 1.5's route did (FE11). Pass 2 rerouted those 5 nets with the 6 base nets
+held fixed (0 router violations); its check found 2 new corner-spacing markers on M3 (``eco_status_net_11``
+beside ``group/u_label_file/net12312``, ``_0444_`` beside ``request_write``). Pass 3 rerouted those 2 nets
+with 8 base nets held fixed, and its check found no marker that the base did not have: clean after pass 3 at
+21:50 UTC. Each pass took about 40 minutes and each check 18. The stage's timing ECO and final stage then ran
+(make returned at 22:01). The flow's own figures on the extracted route, from the final stage's log:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (flow's own timing, not sign-off's)
+     - SS
+     - FF
+   * - setup WNS
+     - +20.0 ps
+     - +272.2 ps
+   * - hold WNS
+     - +6.9 ps
+     - +6.1 ps
+
+Final database ``5cffc3531486``, GDS ``67456f8b32f0``, netlist ``ec010c113dc1``. ``signoff run
+signoff/vertex_grouper.toml --only frozen,goals --out /var/cache/so_fg`` on it: frozen passed 7 of 7 items
+(the except list allows the 11 removed cells), with cells added 14, cells moved 0 and nets rerouted 50, the
+plan's figures. The goals check reported errors on ``bench_cycles_per_event`` and ``die_area_um2`` because a
+run of those two checks alone measures neither, so that run is no verdict. The whole sign-off, the own checks,
+views, release bars and DRC windows of release 1.6 have not run.
 
 **SO28.** ``make build/vertex_grouper/function_eco/final/final.odb NUM_THREADS=7 ROUTE_THREADS=7
 CPU_SET=8-14`` in ``/work/main`` at commit 2c401d1 rebuilt release 1.5's stage again (the two later changes
@@ -282,9 +306,10 @@ renewed its stamp): final database ``a7439b8a8dd3``, GDS ``3390ad06e542``, netli
 5 Not Checked
 =============
 
-Release 1.6's layout is not complete: its route (run FS4) had not ended, and its timing ECO, final stage, own
-checks (scan shift, four-state, clock report, floorplan check), sign-off, views, release bars and DRC windows
-have not run. Sign-off's except list and goals are SP2's; the stage's own plan on release 1.5's final database
+Release 1.6's layout is built (run FS4) but not signed off: its own checks (scan shift, four-state, clock
+report, floorplan check), the whole sign-off, views, release bars and DRC windows have not run; only
+sign-off's frozen check ran on it. FS4 was made in a second checkout whose release 1.5 stage stamp was renewed
+by hand; no single ``make signoff`` has built release 1.6 from release 1.5's stage. Sign-off's except list and goals are SP2's; the stage's own plan on release 1.5's final database
 gave the same figures (14 cells, 11 dead cells, 25 base nets). The hold of the two paths whose hold buffers the
 plan removes has not been timed. The pin clearance of commit 2573532 and the tiled checks of commit 2c401d1
 have no test of their own; FS3 and FS4 are their only runs. ``make ci`` (``.ci/run`` in a clean clone with an

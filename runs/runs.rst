@@ -1022,7 +1022,7 @@ core. A dash means that the stage does not give the figure.
    * - FS4
      - 2c401d1
      - 192
-     - release 1.6's stage on a copy of SO26's build: checks in 10 um tiles (12.5 GB at most); route pass 1 clean for the router at iteration 3, 6 new corner-spacing markers; pass 2 running when recorded
+     - release 1.6's stage on a copy of SO26's build: checks in 10 um tiles (12.5 GB at most); route clean after pass 3 (new markers 6, 2, 0); ECO and final stage; flow's own setup +20.0 ps SS, hold +6.9 / +6.1 ps SS / FF; sign-off's frozen check passed (14 cells added, 0 moved, 50 nets rerouted); whole sign-off not run
      - \-
      - \-
      - \-

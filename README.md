@@ -65,8 +65,10 @@ on release 1.6's) and the flow of both ECO stages are in the tree; `make ci` pas
   exclusive region; the route then held a short where the base's M2 and M3 wires walled in a new cell's pin,
   and the route's check over one box of the whole patch ran out of memory. The stage now moves such cells to
   runs of fill outside the region, keeps new cells' pins clear of the base's M2 wires and checks in 10 um tiles
-  (commits 2cd0758, 2573532, 2c401d1; `runs/release_1_6.rst`, section 4c). Its route, timing ECO, own checks,
-  sign-off, views, release bars and DRC windows have not yet completed (run FS4).
+  (commits 2cd0758, 2573532, 2c401d1; `runs/release_1_6.rst`, section 4c). Run FS4 built the layout: route
+  clean after three passes, flow's own setup +20.0 ps at SS and hold +6.1 ps at FF, sign-off's frozen check
+  passed (14 cells added, 0 moved, 50 nets rerouted). The own checks, the whole sign-off, views, release bars
+  and DRC windows have not run on it.
 - The except list and the goals of `signoff/vertex_grouper.toml` for release 1.6 come from the plan on release
   1.4's global-route database as a stand-in base (run SP2); the stage's own plan on release 1.5's final
   database gave the same figures (SO26, FS4). In that plan two hold buffers of the old read logic fall dead,
