@@ -303,16 +303,71 @@ CPU_SET=8-14`` in ``/work/main`` at commit 2c401d1 rebuilt release 1.5's stage a
 renewed its stamp): final database ``a7439b8a8dd3``, GDS ``3390ad06e542``, netlist ``2ae91bacc61f``, DEF
 ``e02abc241359``, SPEF ``551aecdc369d``, byte for byte SO24's; route 4,222 s.
 
+4d Sign-Off, Views and Release Bars (SO29, SO29R)
+=================================================
+
+**SO29.** ``make signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`` ran at commit 6314078 in a fresh checkout
+whose build folder was FS4's (section 4c), 23:39 to 00:07 UTC. The flow of 6314078 is that of 2c401d1, and
+later commits change records only. Make copied the patched RTL files again, found every stage's stamp equal to
+its inputs' content and built nothing again, so FS4's final database is what that commit's flow gives from
+the stamped stages. The own checks passed: clock report, scan shift on 16 chains in 860 cycles, four-state
+simulation (control outputs known from 62 ns) and the floorplan check (88 lines, none failed: label region
+24.6% of the core length, SLVT 5,251 of 62,362 cells). The sign-off run ended **SIGNOFF PASS** with 29 checks
+passed (``runs/so29_signoff.txt``). Setup is +20.0 ps at SS (+272.6 ps at FF), and hold is +6.9 ps at SS,
++6.1 ps at FF and +8.1 ps at TT, in both modes. Frozen passed 7 of 7 against release 1.5's final database,
+with 14 cells added, 0 moved, 0 resized, 11 removed and 50 nets rerouted, and the goals passed 5 of 5. Equiv
+proved the final netlist equal to release 1.6's synthesis, and rtl matched it to ``rtl/``. Coverage is 100%
+of lines and 99.8% of branches. Mutants: 100% of 30 and 90% of 20 control mutants with the extra bench; by the
+design's own bench alone, 96.7% and 85.0%. Control mutants 92 and 98 survived and 94 was marked equivalent.
+Power is 63.2 mW, and the static IR drop is 0.92%. ``runs/signoff.csv``, ``runs/clock_tree.txt``,
+``runs/routed_layout.png`` and ``runs/eco_area.png`` come from this run's build.
+
+**Hold of the removed buffers' paths.** In the base, ``registers/hold18650`` and ``registers/hold21850``
+each drive one gate, and every path through them ends at ``registers/response_data[2]`` and ``[1]``
+(``report_checks -through`` on release 1.5's final database with its SPEF: worst hold +20.9 and +22.4 ps at
+FF). These two registers are the ECO's changed registers. ``make eco-paths`` on SO29's build gives the slack
+at their data pins:
+
+.. code-block:: text
+
+   data pin                                   setup SS   hold SS   hold FF
+   response_data[2] base (release 1.5)          505.89     63.21     20.88
+   response_data[1] base (release 1.5)          506.70     66.07     22.38
+   response_data[2] release 1.6                 502.63     53.79     12.69
+   response_data[1] release 1.6                 503.93     64.56     16.76
+
+Hold at those pins dropped by 8.2 and 5.6 ps at FF and is still positive. The probe that traced the buffers'
+fan-out was a script outside the repository, run by hand on SO29's build. Sign-off's slack check timed every
+path of the final database, these among them.
+
+**Views.** ``make views`` (4 threads) wrote every view from FS4's final database, one timing corner a session,
+and ``make check-views`` passed with 0 misses. The LEF and both mode constraints are release 1.5's byte for
+byte. To compare the timing models, release 1.5's four models were written again from its final database with
+the same script, one corner a session. All four came out byte for byte with the SHA-256 that
+``doc/integration.rst``, section 10, lists. Compared arc by arc with release 1.6's, no arc is added or
+removed, and every value moves by less than 2 ps: at most 1.9 ps at SS, on the scan and reset ports, and
+0.24 ps on the data ports. The datasheet's tables were generated from SO29's views (``make datasheet RUN=SO29
+COMMIT=6314078``).
+
+**SO29R.** ``signoff run signoff/vertex_grouper.toml --release -j 8`` on SO29's build, into a folder of its
+own, 01:18 to 01:48 UTC, ended **SIGNOFF PASS** with 30 checks passed, the record among them (20 of 20
+figures equal to ``runs/signoff.csv``). At the release bars mutants count by the design's own bench alone:
+96.7% of 30, with the emit clock gate's mutant (survivor 10, caught only by the idle gate watch in the extra
+bench), and 90% of 20 control mutants (survivors 92 and 98; 93 and 94 equivalent).
+
 5 Not Checked
 =============
 
-Release 1.6's layout is built (run FS4) but not signed off: its own checks (scan shift, four-state, clock
-report, floorplan check), the whole sign-off, views, release bars and DRC windows have not run; only
-sign-off's frozen check ran on it. FS4 was made in a second checkout whose release 1.5 stage stamp was renewed
-by hand; no single ``make signoff`` has built release 1.6 from release 1.5's stage. Sign-off's except list and goals are SP2's; the stage's own plan on release 1.5's final database
-gave the same figures (14 cells, 11 dead cells, 25 base nets). The hold of the two paths whose hold buffers the
-plan removes has not been timed. The pin clearance of commit 2573532 and the tiled checks of commit 2c401d1
-have no test of their own; FS3 and FS4 are their only runs. ``make ci`` (``.ci/run`` in a clean clone with an
-empty home folder, CPUs 8 to 14) passed at commit 11c97a4 in 957 s and at commit 70a9113 in 1,406 s. The bench run ``status_handover`` covers a
-lone event; hand-overs with a second event waiting behind the first are covered by the other runs' reads of
-``STATUS`` only where they happen to fall.
+Release 1.6 is signed off on FS4's layout (SO29, SO29R). FS4 was made in a second checkout whose release
+1.5 stage stamp was renewed by hand, after SO27 and SO28 had rebuilt that stage byte for byte. No single
+``make signoff`` from an empty build folder has built release 1.6 through release 1.5's stage. SO29 found
+every stamp equal to its inputs at 6314078, which shows that the build matches the committed flow, but that
+is not a second build. Sign-off's except list and goals are SP2's; the stage's own plan on release 1.5's
+final database gave the same figures (14 cells, 11 dead cells, 25 base nets). The pin clearance of commit
+2573532 and the tiled checks of commit 2c401d1 have no test of their own; FS3 and FS4 are their only runs. The
+probe of the removed hold buffers' fan-out (section 4d) is not a project script. The cause of the timing
+models' changes of up to 1.9 ps on the scan and reset ports has not been traced. At the release bars the emit
+clock gate's mutant survives the design's own bench, as at release 1.2. ``make ci`` (``.ci/run`` in a
+clean clone with an empty home folder, CPUs 8 to 14) passed at commit 11c97a4 in 957 s and at commit 70a9113
+in 1,406 s. The bench run ``status_handover`` covers a lone event; hand-overs with a second event waiting
+behind the first are covered by the other runs' reads of ``STATUS`` only where they happen to fall.

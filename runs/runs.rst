@@ -11,7 +11,7 @@ Flow Runs
 
 Each run of the flow that decided something has a row in the following table. Timing is at SS with OCV derates
 and 30 ps setup uncertainty (hold at SS and FF, 8 ps uncertainty); it uses the estimate of the stage named, not
-extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16, SO19, SO20, SU1, SU2, SO21, FE4, FE11, FE13 and SO24 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
+extracted parasitics, until a signoff run is listed. The timing of runs SO1, F5, SO2, SO5, SO7, SO8, SO10, SO11, SO12, SO13, SO15, SO16, SO19, SO20, SU1, SU2, SO21, FE4, FE11, FE13, SO24 and SO29 is sign-off's, on its own extraction. Area is the standard-cell area with the utilization of the
 core. A dash means that the stage does not give the figure.
 
 .. list-table::
@@ -1038,6 +1038,26 @@ core. A dash means that the stage does not give the figure.
      - \-
      - \-
      - \-
+     - \-
+   * - SO29
+     - 6314078
+     - 192
+     - ``make signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`` in FS4's build: every stamp matched, nothing built again; own checks pass (clock report, scan 16 chains in 860 cycles, four-state, floorplan check); SIGNOFF PASS, 29 passed (frozen 7/7 against release 1.5: 14 added, 0 moved, 11 removed, 50 nets rerouted); views and ``check-views`` pass, 0 misses; two removed hold buffers' paths: hold +12.7 ps FF at their endpoints
+     - +20.0
+     - 0
+     - +6.9 / +6.1 (TT +8.1)
+     - 0
+     - 0
+     - 11,903 (62.7%)
+   * - SO29R
+     - 6314078
+     - 192
+     - ``signoff run --release -j 8`` on SO29's build: SIGNOFF PASS, 30 passed, record 20 of 20; mutants by the design's own bench 96.7% of 30 (survivor 10, the emit gate) and 90% of 20 control (survivors 92, 98)
+     - +20.0
+     - 0
+     - +6.9 / +6.1
+     - 0
+     - 0
      - \-
 
 2 Records
