@@ -355,6 +355,68 @@ figures equal to ``runs/signoff.csv``). At the release bars mutants count by the
 96.7% of 30, with the emit clock gate's mutant (survivor 10, caught only by the idle gate watch in the extra
 bench), and 90% of 20 control mutants (survivors 92 and 98; 93 and 94 equivalent).
 
+4e DRC Windows (DW100 to DW107, DC2)
+====================================
+
+``make eco-windows`` on SO29's build puts the 14 new cells in 10 windows and the 39 routed nets' wires in 60
+windows, which include the cells' windows (die of 30 columns by 8 rows, written cCOLUMNrROW from the
+south-west corner). Sign-off's default draw (SO29) reached 15 of them. The seeds were chosen from the window
+lists of the earlier releases, and runs DW100 to DW107 are ``signoff run signoff/vertex_grouper.toml --only
+drc --seed N -j 2`` (``-j 4`` for seed 26) on SO29's GDS, each into a folder of its own, 01:15 to 03:02 UTC,
+beside the other runs. Each draw passed with 0 violations. Between 33,598 and 38,617 markers per draw fell in
+the rule classes that stock blocks also break, and those were not judged. ``runs/drc_windows_1_6.txt``
+(``flow/scripts/drc_windows.py`` on the nine folders) lists every draw's windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Run
+     - Draw
+     - ECO windows reached
+   * - SO29
+     - default
+     - c1r3 c1r4 c2r4 c3r3 c5r6 c6r0 c6r2 c6r3 c7r0 c8r3 c8r4 c10r3 c12r2 c17r1 c18r2
+   * - DW100
+     - seed 6
+     - c1r1 c1r2 c1r3 c2r1 c2r3 c3r0 c4r0 c4r3 c5r0 c6r2 c6r3 c7r5 c7r6 c8r3 c8r5 c11r2 c11r3 c14r2 c17r3 c18r2 c19r2 c20r2
+   * - DW101
+     - seed 8
+     - c1r3 c2r1 c3r5 c4r3 c4r6 c5r0 c5r3 c6r2 c6r6 c7r6 c8r2 c9r3 c10r0 c10r2 c15r2 c16r4 c19r1
+   * - DW102
+     - seed 23
+     - c2r3 c2r4 c4r0 c4r5 c4r6 c5r6 c6r2 c7r0 c7r2 c7r5 c7r6 c8r0 c9r0 c10r2 c10r3 c11r2 c14r3 c18r2
+   * - DW103
+     - seed 25
+     - c1r1 c1r3 c2r2 c3r3 c3r5 c4r3 c4r5 c5r6 c6r2 c6r3 c7r0 c7r6 c8r2 c9r3 c10r1 c11r2 c11r3 c17r2 c18r1 c18r2
+   * - DW104
+     - seed 29
+     - c1r4 c2r0 c2r2 c4r3 c5r6 c6r2 c7r0 c7r2 c8r5 c9r3 c10r1 c14r2 c15r2 c17r3 c18r2 c19r1
+   * - DW105
+     - seed 13
+     - c1r3 c3r5 c4r5 c5r0 c5r3 c6r2 c7r2 c7r6 c8r0 c8r2 c8r4 c8r5 c9r0 c9r3 c10r2 c10r3 c11r3 c12r2 c15r3 c19r1 c19r2 c20r2
+   * - DW106
+     - seed 22
+     - c1r1 c2r0 c2r1 c3r3 c3r5 c4r0 c5r3 c6r3 c7r6 c8r3 c11r2 c12r2 c16r2
+   * - DW107
+     - seed 26
+     - adds c9r4 and c12r3
+
+Together the draws reached 57 of the 60 windows and 168 of the die's 240 (70.0%). Windows c13r2, c13r3 and
+c16r3 were not reached: no seed in the lists of releases 1.3 to 1.6 draws them. The lists of seeds 23, 29 and
+22 in the oldest list (``drc_windows.txt``) differ from the later ones, so a seed's draw was taken from the
+lists of releases 1.3 to 1.5, and a choice made from the oldest list missed c9r4, c12r3 and c16r3 until seed
+26 was added.
+
+**DC2.** The project's own check ``flow/scripts/drc_clip.py`` (``make eco-drc-clips``) ran the flow's
+KLayout deck on clips of release 1.5's GDS and of release 1.6's around each of the 60 windows. ``make
+eco-drc-clips`` took about 5 minutes a window beside the other runs, and it was stopped after 18 windows
+(00:37 to 02:19 UTC). The script then ran on the other 42 windows in five processes at once, on lists cut
+from ``eco_windows.txt`` (02:19 to 03:10 UTC). Each part passed. No window has a new marker on a routing layer,
+and 8 markers of the base are gone (c1r1, c1r3, c2r2, c2r3). Windows c1r4 and c2r2 each have one new marker
+on a cell layer; the check lists such markers and does not judge them, and their rules were not read. The
+check is the only one that ran the deck on c13r2, c13r3 and c16r3.
+
 5 Not Checked
 =============
 
@@ -367,7 +429,10 @@ final database gave the same figures (14 cells, 11 dead cells, 25 base nets). Th
 2573532 and the tiled checks of commit 2c401d1 have no test of their own; FS3 and FS4 are their only runs. The
 probe of the removed hold buffers' fan-out (section 4d) is not a project script. The cause of the timing
 models' changes of up to 1.9 ps on the scan and reset ports has not been traced. At the release bars the emit
-clock gate's mutant survives the design's own bench, as at release 1.2. ``make ci`` (``.ci/run`` in a
-clean clone with an empty home folder, CPUs 8 to 14) passed at commit 11c97a4 in 957 s and at commit 70a9113
-in 1,406 s. The bench run ``status_handover`` covers a lone event; hand-overs with a second event waiting
+clock gate's mutant survives the design's own bench, as at release 1.2. Windows c13r2, c13r3 and c16r3 of
+the ECO's wires are reached by none of sign-off's draws, and only the own clip check ran the deck on them;
+the rules of the two new cell-layer markers that it lists were not read. ``make ci`` (``.ci/run`` in a clean
+clone with an empty home folder, CPUs 8 to 14) passed at commit 11c97a4 in 957 s, at commit 70a9113 in
+1,406 s and at commit 0ecbd01 in about 1,590 s (01:52 to 02:19 UTC, beside the DRC draws); later commits
+change records and documents only. The bench run ``status_handover`` covers a lone event; hand-overs with a second event waiting
 behind the first are covered by the other runs' reads of ``STATUS`` only where they happen to fall.

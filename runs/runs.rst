@@ -1059,6 +1059,26 @@ core. A dash means that the stage does not give the figure.
      - 0
      - 0
      - \-
+   * - DW100 to DW107
+     - 6314078
+     - 192
+     - ``signoff run --only drc --seed N`` on SO29's GDS, seeds 6, 8, 23, 25, 29, 13, 22, 26: each drc pass, 0 violations; with the default draw 57 of the ECO's 60 windows and 168 of 240 (70.0%); c13r2, c13r3, c16r3 never drawn
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+   * - DC2
+     - 6314078
+     - 192
+     - own DRC check on clips of the ECO's 60 windows, release 1.5's GDS against release 1.6's (18 windows by ``make eco-drc-clips``, 42 by the same script in five processes): pass, 0 new routing-layer markers, 8 of the base gone, 1 new cell-layer marker in c1r4 and in c2r2 (not judged)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
 
 2 Records
 =========
@@ -1096,8 +1116,8 @@ The records below give the causes, fixes and figures of the runs that decided so
   hold swaps, the clean build of release 1.4, its views and files.
 - ``release_1_5.rst``: B3, SO22, FE1 to FE15, SO23 and SO24, the padding code as a functional ECO on release
   1.4's final database, the stage's route, release 1.4 built again, and the clean build of release 1.5.
-- ``release_1_6.rst``: B4, SP1, SP2, SO25, SO26, FS1 to FS4, SO27 and SO28, the STATUS cover as a functional ECO on
+- ``release_1_6.rst``: B4, SP1, SP2, SO25, SO26, FS1 to FS4, SO27, SO28, SO29, SO29R, DW100 to DW107 and DC2, the STATUS cover as a functional ECO on
   release 1.5's final database, the register compare across modules, the plan's biased patterns, the clean
   build on this machine, the new cells' placement outside the label region and clear of the base's M2
-  wires, and the route's checks in tiles.
+  wires, the route's checks in tiles, and the sign-off, views, release bars and DRC windows of release 1.6.
 - ``bench.rst`` also holds B2, the idle clock-gate watch.

@@ -6,79 +6,71 @@ mean z0 and time, and sends vertex records followed by track-to-vertex associati
 macro clocked at 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with about 55,000 standard cells and ten SRAM macros
 in a 4:1 outline. The chip places two instances, and each receives one event every 1,080 core cycles.
 
-![Routed layout of run FE13](runs/routed_layout.png)
+![Routed layout of release 1.6, run FS4](runs/routed_layout.png)
 
-The picture shows the routed layout of release 1.5 (run FE13, whose GDS SO24 wrote again byte for byte), M1
-to M7, drawn by `flow/scripts/picture.tcl`. The label file is the dense region on the west; the edge banks
-stand on the south edge, and the track buffers and accumulators on the east end. The functional ECO's cells
-lie in the result formatter near the south edge (`runs/eco_area.png`).
+The picture shows the routed layout of release 1.6 (run FS4, signed off by SO29), M1 to M7, drawn by
+`flow/scripts/picture.tcl`. The label file is the dense region on the west; the edge banks stand on the south
+edge, and the track buffers and accumulators on the east end. The cells and wires of release 1.6's functional
+ECO are drawn in `runs/eco_area.png`.
 
 ## Targets and measured results
 
-Release 1.5 (`runs/release_1_5.rst`; every run is listed in `runs/runs.rst`) was built by SO24, one `make
-signoff NUM_THREADS=8` from a fresh clone with an empty build folder (started at 33a5ba8, fast-forwarded to
-a4b7ecd during its base route): release 1.4 byte for byte, then the functional ECO stage, own checks and
-sign-off with `--record`. FE13, the same flow at a4b7ecd on a copy of release 1.4's build, wrote the same GDS,
-netlist, DEF and SPEF; its views, their check and the release bars ran on it.
+Release 1.6 (`runs/release_1_6.rst`; every run is listed in `runs/runs.rst`) was built by FS4, the functional
+ECO stage of commit 2c401d1 on release 1.5's final database. SO29 is `make signoff NUM_THREADS=12
+SIGNOFF_ARGS=--record` at commit 6314078 in FS4's build: every stage's stamp matched, nothing was built
+again, the own checks passed and sign-off passed. SO29R is the release bars' run on the same build, DW100
+to DW107 are sign-off's DRC draws with the seeds that reach the ECO's windows, and DC2 is the own DRC check
+on clips of those windows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, core clock 1.111 ns | WNS >= 0 | +21.1 ps | SO24 |
-| Hold at FF (SS, TT likewise met) | >= 0 | +6.1 ps | SO24 |
-| Slew at SS | at most 320 ps | no pin over | SO24 |
-| Throughput, worst-case event | at most 1,080 cycles | 843 cycles | SO24 |
-| Cells | about 50,000 | 62,359 placed | SO24 |
-| Outline | 4:1, die at most 21,574 um2 | 21,574 um2 | SO24 |
-| Label region | at most 25% of the length | 24.6% | SO24 |
-| Routing | no marker, no open or short | 0 markers | SO24 |
-| DRC windows of the ECO's cells and wires | every one checked | 15 of 16 by sign-off's draws; c23r1 by the own clip check only | FE13, DW94 to DW99, DC1 |
-| Vt mix | SLVT at most 35% of cells | 8.4% (5,249 cells) | SO24 |
-| Static IR drop | at most 3% per rail | 0.92% on VDD | SO24 |
-| Power | reported | 63.2 mW | SO24 |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | SO24 |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95% | SO24 |
-| Scan | 16 chains shift | 16 chains, 860 cycles | SO24 |
-| ECO: cells moved | 0 | 0 | SO24 |
-| ECO: cells added | at most the plan's 22 | 22 | SO24 |
-| ECO: nets rerouted | at most the plan's 95 | 95 | SO24 |
-| Release 1.4 built again | byte-equal to its record | equal | SO24 |
-| Abstract (LEF) | unchanged | byte-equal | FE13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SO24 |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks | FE13 |
+| Setup at SS, core clock 1.111 ns | WNS >= 0 | +20.0 ps | SO29 |
+| Hold at FF (SS, TT likewise met) | >= 0 | +6.1 ps (SS +6.9, TT +8.1) | SO29 |
+| Slew at SS | at most 320 ps | no pin over | SO29 |
+| Throughput, worst-case event | at most 1,080 cycles | 843 cycles | SO29 |
+| Cells | about 50,000 | 62,362 placed | SO29 |
+| Outline | 4:1, die at most 21,574 um2 | 21,574 um2 | SO29 |
+| Label region | at most 25% of the length | 24.6% | SO29 |
+| Routing | no marker, no open or short | 0 markers | SO29 |
+| DRC windows of the ECO's cells and wires | every one checked | 57 of 60 by sign-off's draws, all clean; c13r2, c13r3, c16r3 by the own clip check only (all 60 pass it) | SO29, DW100 to DW107, DC2 |
+| Vt mix | SLVT at most 35% of cells | 8.4% (5,251 cells) | SO29 |
+| Static IR drop | at most 3% per rail | 0.92% | SO29 |
+| Power | reported | 63.2 mW | SO29 |
+| Coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | SO29 |
+| Mutants, the design's own bench | 85% of 30, 70% of 20 | 96.7% and 90% | SO29R |
+| Scan | 16 chains shift | 16 chains, 860 cycles | SO29 |
+| ECO: cells moved | 0 | 0 | SO29 |
+| ECO: cells added | at most the plan's 14 | 14 | SO29 |
+| ECO: nets rerouted | at most the plan's 50 | 50 | SO29 |
+| Release 1.5 built again | byte-equal to its record | equal | SO27, SO28 |
+| Abstract (LEF) | unchanged | byte-equal | SO29 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SO29 |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks | SO29R |
 
 ## Status
 
-Release 1.5 (the flow of commit a4b7ecd, built by SO24) is signed off: the association padding code 7'h7E
-(review finding DR-16), made as a functional ECO on release 1.4's final database. It supersedes release 1.4
-(commit 86db067, run SO21) for the function; release 1.4 is still built, byte for byte, as the base of the
-ECO. The abstract and the mode constraints are release 1.4's byte for byte; the views, their SHA-256 and the
-ECO note for the chip team are in `doc/integration.rst`, sections 9 and 10. The table above is release 1.5's.
-
-Release 1.6 is not yet built or signed off. It makes `STATUS` cover an event while it passes from S1 to S2 and
-from S2 to S3 (interface specification, section 5.2), as a functional ECO on release 1.5's final database
-(`runs/release_1_6.rst`). Its RTL, the bench run `status_handover` (run B4: fails on release 1.5's RTL, passes
-on release 1.6's) and the flow of both ECO stages are in the tree; `make ci` passes on it.
+Release 1.6 is signed off: `STATUS` now covers an event while it passes from S1 to S2 and from S2 to S3
+(interface specification, section 5.2), made as a functional ECO on release 1.5's final database. It
+supersedes release 1.5 (run SO24) for the function; releases 1.4 and 1.5 are still built, byte for byte, as
+the bases of the two ECOs. The abstract and the mode constraints are release 1.5's byte for byte; the views,
+their SHA-256 and the ECO note for the chip team are in `doc/integration.rst`, sections 9 and 11. The table
+above is release 1.6's.
 
 ## Open
 
-- Release 1.6's layout. SO26's failure to place four new cells came from targets inside the label file's
-  exclusive region; the route then held a short where the base's M2 and M3 wires walled in a new cell's pin,
-  and the route's check over one box of the whole patch ran out of memory. The stage now moves such cells to
-  runs of fill outside the region, keeps new cells' pins clear of the base's M2 wires and checks in 10 um tiles
-  (commits 2cd0758, 2573532, 2c401d1; `runs/release_1_6.rst`, section 4c). Run FS4 built the layout: route
-  clean after three passes, flow's own setup +20.0 ps at SS and hold +6.1 ps at FF, sign-off's frozen check
-  passed (14 cells added, 0 moved, 50 nets rerouted). The own checks, the whole sign-off, views, release bars
-  and DRC windows have not run on it.
-- The except list and the goals of `signoff/vertex_grouper.toml` for release 1.6 come from the plan on release
-  1.4's global-route database as a stand-in base (run SP2); the stage's own plan on release 1.5's final
-  database gave the same figures (SO26, FS4). In that plan two hold buffers of the old read logic fall dead,
-  and the hold of those paths after the ECO has not been timed.
+- No single `make signoff` from an empty build folder has run through release 1.6's stage. FS4 ran in a
+  second checkout on a copy of an earlier build whose release 1.5 stamp was renewed by hand, after SO27 and
+  SO28 had rebuilt that stage byte for byte; SO29 then found every stamp matching at 6314078.
+- Windows c13r2, c13r3 and c16r3 of the ECO's wires are reached by none of sign-off's DRC draws; only the own
+  clip check (DC2, passed) ran the deck on them.
 - The pin clearance and the tiled route checks of release 1.6's stage have no test of their own; runs FS3 and
   FS4 are their only use.
-- The own DRC check on clips of the ECO's 16 windows (`make eco-drc-clips`, run DC1) fails on one new M4.S.5
-  marker (parallel run under 44 nm on adjacent M4 tracks) in c20r1, a rule that release 1.4 breaks 62 times in
-  the same windows and sign-off's draws do not judge.
-- Hold buffers sit on shared read-decode trunks of the worst setup paths (probe HB2); setup keeps 21.1 ps at SS
+- At the release bars the emit clock gate's mutant (survivor 10) survives the design's own bench, since the
+  idle gate watch runs in an extra bench; control mutants 92 and 98 survive in every run (98 reaches no port,
+  `runs/bench.rst`, section 5).
+- Release 1.5's own DRC check on clips (run DC1) fails on one new M4.S.5 marker in its window c20r1, a rule
+  that release 1.4 breaks 62 times in the same windows and sign-off's draws do not judge.
+- Hold buffers sit on shared read-decode trunks of the worst setup paths (probe HB2); setup keeps 20.0 ps at SS
   by threshold swaps, not by moving the delay onto the hold branches.
 - The route stage's fallback to a full global route (GRT-0183) has never run.
 - The global-route estimate misjudges hold across clock-tree branches by up to 30 ps (probe HD2); the ECO's
