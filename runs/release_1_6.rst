@@ -414,7 +414,10 @@ eco-drc-clips`` took about 5 minutes a window beside the other runs, and it was 
 (00:37 to 02:19 UTC). The script then ran on the other 42 windows in five processes at once, on lists cut
 from ``eco_windows.txt`` (02:19 to 03:10 UTC). Each part passed. No window has a new marker on a routing layer,
 and 8 markers of the base are gone (c1r1, c1r3, c2r2, c2r3). Windows c1r4 and c2r2 each have one new marker
-on a cell layer; the check lists such markers and does not judge them, and their rules were not read. The
+on a cell layer; the check lists such markers and does not judge them. Counted by rule over the whole clips,
+the ECO'd clip of c1r4 has one more marker in the deck's category with a blank name (20 against 19), and that
+of c2r2 one more V0.LISD.EN.3 (15 against 14), the rule for a V0 via's enclosure by LISD inside a cell. The
+markers' places were not compared with the new cells'. The
 check is the only one that ran the deck on c13r2, c13r3 and c16r3.
 
 5 Not Checked
@@ -430,8 +433,9 @@ final database gave the same figures (14 cells, 11 dead cells, 25 base nets). Th
 probe of the removed hold buffers' fan-out (section 4d) is not a project script. The cause of the timing
 models' changes of up to 1.9 ps on the scan and reset ports has not been traced. At the release bars the emit
 clock gate's mutant survives the design's own bench, as at release 1.2. Windows c13r2, c13r3 and c16r3 of
-the ECO's wires are reached by none of sign-off's draws, and only the own clip check ran the deck on them;
-the rules of the two new cell-layer markers that it lists were not read. ``make ci`` (``.ci/run`` in a clean
+the ECO's wires are reached by none of sign-off's draws, and only the own clip check ran the deck on them.
+Its two new cell-layer markers (section 4e) are not judged, and their places were not compared with the new
+cells'. ``make ci`` (``.ci/run`` in a clean
 clone with an empty home folder, CPUs 8 to 14) passed at commit 11c97a4 in 957 s, at commit 70a9113 in
 1,406 s and at commit 0ecbd01 in about 1,590 s (01:52 to 02:19 UTC, beside the DRC draws); later commits
 change records and documents only. The bench run ``status_handover`` covers a lone event; hand-overs with a second event waiting
